@@ -72,6 +72,49 @@ stage  = "layout"
 reason = "scan flops and the eight chains are inserted after global placement by the flow's own scripts"
 
 # ----------------------------------------------------------------------------
+# Clock-domain crossings (Dietikon-OHP Specification, section 9)
+# ----------------------------------------------------------------------------
+
+[[crossing]]                       # core reset: asynchronous assert, synchronous release
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset_sync.stage"]
+modes  = ["func"]
+reason = "core_rst_n is asynchronous to core_clk; ohp_reset_sync asserts at once and releases through its own flop chain (Specification, section 8.1)"
+
+[[crossing]]                       # toggles and levels through two-flop synchronizers
+scheme = "synchroniser"
+from   = ["cfg_req", "cfg_ack", "snap_req", "snap_ack",
+          "d_ais", "d_bdi", "d_biae", "d_iae", "d_tim", "lof", "lom", "oof",
+          "rst"]
+reason = "commit and snapshot request and acknowledge toggles, the defect levels of STATUS and the core reset seen from hclk, each bit through its own ohp_sync pair (Specification, sections 9.1 to 9.3)"
+
+[[crossing]]                       # the fabric reset seen from the core
+scheme = "synchroniser"
+from   = ["hresetn"]
+to     = ["u_core_regs.u_host_reset_sync.first_stage"]
+reason = "hresetn is synchronous to hclk and resets the hclk domain directly; the core sees it only through its ohp_sync pair (Specification, sections 9.1 and 9.3)"
+
+[[crossing]]                       # shadow registers into the committed configuration
+scheme = "qualified"
+from   = ["cfg_bus"]
+reason = "held data: the shadow registers do not change during a commit, and the core loads them only at the edge that follows the synchronized commit request (Specification, section 9.2)"
+
+[[crossing]]                       # held snapshot into COUNT0 to COUNT5 and TTI_ACCEPTED
+scheme = "qualified"
+from   = ["snap_counters", "snap_tti"]
+reason = "held data: the snapshot registers load only at a snapshot, before the acknowledge toggles, and the hclk side copies them at the edge that follows the synchronized acknowledge (Specification, section 9.2)"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["haddr[0]", "haddr[1]", "hsize", "htrans[0]"]
+reason = "every AHB-Lite access is a word access, so hsize and haddr[1:0] are ignored, and htrans[1] alone tells a transfer from IDLE or BUSY (Interface, section 6.1)"
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 
