@@ -25,7 +25,7 @@ define sdc_matched
 	@! grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(LOGS)/$(1).log
 endef
 
-.PHONY: synth floorplan pdn place ci-place cts groute route finish views signoff own-checks ci picture clean
+.PHONY: synth floorplan pdn place ci-place cts groute route finish eco views signoff own-checks ci picture clean
 
 synth:     $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_3_pins.odb
@@ -36,6 +36,7 @@ cts:       $(BUILD)/4_cts.odb
 groute:    $(BUILD)/5_1_grt.odb
 route:     $(BUILD)/5_route.odb
 finish:    $(BUILD)/6_final.odb
+eco:       $(BUILD)/7_eco.odb
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -98,21 +99,41 @@ $(BUILD)/5_route.odb: $(BUILD)/5_1_grt.odb flow/droute.tcl $(SETUP)
 $(BUILD)/6_final.odb: $(BUILD)/5_route.odb flow/finish.tcl flow/def2gds.py $(SETUP) $(SDC)
 	$(call stage,$(OPENROAD) flow/finish.tcl,6_finish)
 
-views: $(BUILD)/6_final.odb flow/views.tcl
+# ----------------------------------------------------------------------------
+# ECO on the routed database: repair in each mode, then route the changes
+# ----------------------------------------------------------------------------
+
+$(BUILD)/7_1_eco_func.odb: $(BUILD)/6_final.odb flow/eco_repair.tcl $(SETUP) $(SDC)
+	$(call stage,ECO_MODE=func ECO_IN=$(BUILD)/6_final.odb ECO_SPEF=$(BUILD)/6_final.spef \
+	  ECO_OUT=$@ ECO_NETS_OUT=$(BUILD)/7_1_eco_func.nets $(OPENROAD) flow/eco_repair.tcl,7_1_eco_func)
+	$(call sdc_matched,7_1_eco_func)
+
+$(BUILD)/7_2_eco_shift.odb: $(BUILD)/7_1_eco_func.odb flow/eco_repair.tcl flow/spef_drop.py \
+                            constraints/ohp_shift.sdc $(SETUP) $(SDC)
+	python3 flow/spef_drop.py $(BUILD)/6_final.spef $(BUILD)/7_1_eco_func.nets $(BUILD)/7_1_eco_func.spef
+	$(call stage,ECO_MODE=shift ECO_IN=$< ECO_SPEF=$(BUILD)/7_1_eco_func.spef \
+	  ECO_NETS_IN=$(BUILD)/7_1_eco_func.nets ECO_OUT=$@ ECO_NETS_OUT=$(BUILD)/7_2_eco_shift.nets \
+	  $(OPENROAD) flow/eco_repair.tcl,7_2_eco_shift)
+	$(call sdc_matched,7_2_eco_shift)
+
+$(BUILD)/7_eco.odb: $(BUILD)/7_2_eco_shift.odb flow/eco_route.tcl flow/def2gds.py $(SETUP) $(SDC)
+	$(call stage,ECO_IN=$< ECO_NETS=$(BUILD)/7_2_eco_shift.nets $(OPENROAD) flow/eco_route.tcl,7_3_eco_route)
+
+views: $(BUILD)/7_eco.odb flow/views.tcl
 	$(call stage,$(OPENROAD) flow/views.tcl,7_views)
 
 # ----------------------------------------------------------------------------
 # Sign-off: the signoff command, then the project's own checks
 # ----------------------------------------------------------------------------
 
-own-checks: $(BUILD)/6_final.odb
+own-checks: $(BUILD)/7_eco.odb
 	$(OPENROAD) scripts/check_clock_tree.tcl
 	$(OPENROAD) scripts/check_cells.tcl
 	bash scripts/scan_shift_sim.sh
 	bash scripts/xcheck_reset.sh
 
 # Both run to the end, and either one failing fails the target
-signoff: $(BUILD)/6_final.odb views
+signoff: $(BUILD)/7_eco.odb views
 	status=0; \
 	signoff run signoff/ohp.toml -j 8 || status=1; \
 	$(MAKE) own-checks || status=1; \
