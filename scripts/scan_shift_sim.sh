@@ -4,7 +4,9 @@
 # ============================================================================
 #
 # Run from the project's root. SCAN_NETLIST and SCAN_ODB name other files
-# than the final ones; SCAN_WORK keeps the simulation's files.
+# than the final ones; SCAN_WORK keeps the simulation's files. SCAN_BREAK=N
+# holds the scan input of the middle flop of chain N at 0 in the simulation,
+# a broken chain that the check must report.
 set -u -o pipefail
 
 netlist=${SCAN_NETLIST:-build/ohp/6_final.v}
@@ -117,6 +119,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
             break
         }
         dict set on_chain [$target getName] $chain
+        puts $out "member $chain $length [$target getName]"
         incr length
         set output [$target findITerm QN]
         if {$output eq "NULL"} {
@@ -225,6 +228,15 @@ cycles=$((longest + 256))
     echo '           .scan_en(1'"'"'b1), .scan_mode(1'"'"'b1),'
     echo '           .scan_in(scan_in), .scan_out(scan_out));'
     echo '  always #5 scan_clk = ~scan_clk;'
+    if [ -n "${SCAN_BREAK:-}" ]; then
+        break_length=$(awk -v c="$SCAN_BREAK" '$1 == "chain" && $2 == c {print $3}' "$work/chains.txt")
+        [ -n "$break_length" ] || fail "SCAN_BREAK=$SCAN_BREAK names no chain"
+        break_flop=$(awk -v c="$SCAN_BREAK" -v p=$((break_length / 2)) \
+                     '$1 == "member" && $2 == c && $3 == p {print $4}' "$work/chains.txt" | sed 's/\\//g')
+        [ -n "$break_flop" ] || fail "no middle flop on chain $SCAN_BREAK"
+        echo "INFO  chain $SCAN_BREAK broken at $break_flop for the check's own test" >&2
+        echo "  initial force dut.\\$break_flop .SI = 1'b0;"
+    fi
     echo '  initial begin'
     while read -r word chain length parity port; do
         echo "    length[$chain] = $length; parity[$chain] = $parity;"
