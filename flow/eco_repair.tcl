@@ -30,13 +30,30 @@ set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 
 # ----------------------------------------------------------------------------
-# Parasitics
+# Parasitics and constraints
 # ----------------------------------------------------------------------------
 
-# The repair times each net it touches from global routes, which a routed
-# database does not keep, so the block is routed globally again with the
-# global route stage's layers. The SPEF, read over the estimate, times every
-# net that no session has changed.
+# The SPEF is read first, then the constraints. The repair times each net it
+# touches from global routes, which a routed database does not keep, so the
+# block is routed globally again with the global route stage's layers, and
+# the SPEF read once more over that estimate times every net that no session
+# has changed. This order ran through; with the estimate made before the
+# first SPEF read, repair_design stopped with EST-0104 (inconsistent
+# parasitics state).
+foreach corner $corners {
+    read_spef -corner $corner $::env(ECO_SPEF)
+}
+set ::clock_tree_built 1
+source constraints/ohp_$mode.sdc
+set_propagated_clock [all_clocks]
+
+# In the functional mode the chains' shift paths get hold repair as well:
+# scan_en is left free here, and sign-off holds it in each mode by the
+# modes' own case analysis.
+if {$mode eq "func"} {
+    unset_case_analysis [get_ports scan_en]
+}
+
 set_layer_parasitics
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2    0.50
@@ -47,21 +64,6 @@ global_route -allow_congestion
 estimate_parasitics -global_routing
 foreach corner $corners {
     read_spef -corner $corner $::env(ECO_SPEF)
-}
-
-# ----------------------------------------------------------------------------
-# Constraints
-# ----------------------------------------------------------------------------
-
-set ::clock_tree_built 1
-source constraints/ohp_$mode.sdc
-set_propagated_clock [all_clocks]
-
-# In the functional mode the chains' shift paths get hold repair as well:
-# scan_en is left free here, and sign-off holds it in each mode by the
-# modes' own case analysis.
-if {$mode eq "func"} {
-    unset_case_analysis [get_ports scan_en]
 }
 
 proc timing_summary {name} {
