@@ -25,7 +25,7 @@ define sdc_matched
 	@! grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(LOGS)/$(1).log
 endef
 
-.PHONY: synth floorplan pdn place ci-place cts groute route finish eco views signoff own-checks ci picture clean
+.PHONY: synth floorplan pdn place ci-place cts groute route finish eco views signoff own-checks own-checks-bad ci picture clean
 
 synth:     $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_3_pins.odb
@@ -119,24 +119,50 @@ $(BUILD)/7_2_eco_shift.odb: $(BUILD)/7_1_eco_func.odb flow/eco_repair.tcl flow/s
 $(BUILD)/7_eco.odb: $(BUILD)/7_2_eco_shift.odb flow/eco_route.tcl flow/def2gds.py $(SETUP) $(SDC)
 	$(call stage,ECO_IN=$< ECO_NETS=$(BUILD)/7_2_eco_shift.nets $(OPENROAD) flow/eco_route.tcl,7_3_eco_route)
 
-views: $(BUILD)/7_eco.odb flow/views.tcl
-	$(call stage,$(OPENROAD) flow/views.tcl,7_views)
+# One session a corner: with several loaded, every view gets the slow
+# corner's clock-to-output
+views: $(BUILD)/views/ohp_fast.lib
+
+$(BUILD)/views/ohp_fast.lib: $(BUILD)/7_eco.odb flow/views.tcl $(SETUP) $(SDC)
+	$(call stage,VIEW_CORNER=slow $(OPENROAD) flow/views.tcl,7_views_slow)
+	$(call stage,VIEW_CORNER=typical $(OPENROAD) flow/views.tcl,7_views_typical)
+	$(call stage,VIEW_CORNER=fast $(OPENROAD) flow/views.tcl,7_views_fast)
 
 # ----------------------------------------------------------------------------
 # Sign-off: the signoff command, then the project's own checks
 # ----------------------------------------------------------------------------
 
+FINAL_CHECK := CHECK_ODB=$(BUILD)/7_eco.odb CHECK_SPEF=$(BUILD)/7_eco.spef
+
 own-checks: $(BUILD)/7_eco.odb
-	$(OPENROAD) scripts/check_clock_tree.tcl
-	$(OPENROAD) scripts/check_cells.tcl
-	bash scripts/scan_shift_sim.sh
+	$(FINAL_CHECK) $(OPENROAD) scripts/check_clock_tree.tcl
+	$(FINAL_CHECK) $(OPENROAD) scripts/check_cells.tcl
+	SCAN_NETLIST=$(BUILD)/7_eco.v SCAN_ODB=$(BUILD)/7_eco.odb bash scripts/scan_shift_sim.sh
 	bash scripts/xcheck_reset.sh
+
+# Each own check on a bad input from tests/cases must fail: a wrong skew
+# schedule, a database with every cell swapped to SLVT, a broken scan chain
+BAD := $(BUILD)/bad
+
+own-checks-bad: $(BUILD)/7_eco.odb
+	@mkdir -p $(BAD)
+	! $(FINAL_CHECK) CHECK_SCHEDULE=tests/cases/skew_schedule_wrong.csv \
+	  $(OPENROAD) scripts/check_clock_tree.tcl > $(BAD)/check_clock_tree.log 2>&1
+	grep '^FAIL  offset rowbuf_read' $(BAD)/check_clock_tree.log
+	DAMAGE_IN=$(BUILD)/7_eco.odb DAMAGE_OUT=$(BAD)/slvt.odb \
+	  $(OPENROAD) tests/cases/damage_vt.tcl > $(BAD)/damage_vt.log 2>&1
+	! CHECK_ODB=$(BAD)/slvt.odb $(OPENROAD) scripts/check_cells.tcl > $(BAD)/check_cells.log 2>&1
+	grep '^FAIL  SLVT cells' $(BAD)/check_cells.log
+	! SCAN_BREAK=3 SCAN_WORK=$(BAD)/scan_shift SCAN_NETLIST=$(BUILD)/7_eco.v SCAN_ODB=$(BUILD)/7_eco.odb \
+	  bash scripts/scan_shift_sim.sh > $(BAD)/scan_shift_sim.log 2>&1
+	grep '^FAIL  chain 3 ' $(BAD)/scan_shift_sim.log
 
 # Both run to the end, and either one failing fails the target
 signoff: $(BUILD)/7_eco.odb views
 	status=0; \
 	signoff run signoff/ohp.toml -j 8 || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) own-checks-bad || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

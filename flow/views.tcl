@@ -15,8 +15,8 @@ if {![dict exists $corner_tag $corner]} {
 set view_dir $build_dir/views
 file mkdir $view_dir
 
-# The views come from the final database, or from the ECO's once it exists
-set source_db $build_dir/6_final.odb
+# The views come from the hand-off database, the ECO's
+set source_db $build_dir/7_eco.odb
 if {[info exists ::env(VIEW_SOURCE)]} { set source_db $::env(VIEW_SOURCE) }
 
 foreach lib [corner_libs $corner] {

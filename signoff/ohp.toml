@@ -8,8 +8,8 @@ patience = 3
 
 [files]
 synth = "build/ohp/1_synth.v"
-odb   = "build/ohp/6_final.odb"
-gds   = "build/ohp/6_final.gds"
+odb   = "build/ohp/7_eco.odb"
+gds   = "build/ohp/7_eco.gds"
 
 # ----------------------------------------------------------------------------
 # Macros
