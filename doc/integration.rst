@@ -120,7 +120,10 @@ chip grid adds to it, so the chip must budget its own share.
 7 Views
 =======
 
-The Makefile builds the hand-off views from the last full run.
+``make views`` builds the hand-off views from the layout that the ECO stage
+leaves (``7_eco``), each corner's timing view in an OpenROAD session of its
+own, since with several corners loaded a view takes the slow corner's
+clock-to-output.
 
 ===========  ================================================================
 View         Contents
@@ -129,12 +132,19 @@ GDS          layout of the block on the ASAP7 layers. The kit has no layout
              for the fakeram macros, so they appear as named references only
 LEF          abstract with the outline, pins, M1 to M7 obstructions and the
              M7 supply straps
-Liberty      timing model at SS and FF in the functional mode, an estimate
-             because the macros have a typical view only
+Liberty      timing models at SS, TT and FF in the functional mode, written
+             from an SDC without ``set_driving_cell``; estimates where a path
+             touches a macro, because the macros have a typical view only
 Netlist      Verilog of the routed block with scan chains and clock tree
-SPEF         parasitics of the routed block at SS and FF
+SPEF         parasitics of the routed block; the kit has one set of
+             extraction rules, so the corners share one extraction
 SDC          constraints of the functional mode and of the shift mode
 ===========  ================================================================
+
+The SDC files place each port budget at the block's mean clock arrival
+through ``at_mean_arrival``, which they take from the ``signoff`` command's
+helper ``/opt/signoff/sdc.tcl``. A chip flow without that helper must put
+the clock latency that the timing views give in place of those lines.
 
 8 Integrator's tasks
 ====================

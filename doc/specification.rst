@@ -968,8 +968,12 @@ Two more simulations cover reset and scan:
   ``tx_sof``, ``tx_ais``, ``dec_raw_valid``, ``cmp_valid_out``,
   ``hreadyout``, ``hresp``, ``irq``) or any macro enable is unknown after
   reset.
-* A scan shift simulation on the stitched netlist shifts a pattern through
-  each of the eight chains and checks it at ``scan_out``.
+* A scan shift simulation of the routed netlist in Icarus
+  (``scripts/scan_shift_sim.sh``) traces the eight chains in the database,
+  shifts a pseudo-random pattern through each at ``scan_clk`` with
+  ``scan_mode`` and ``scan_en`` high, and fails on any bit that arrives
+  wrong or unknown at ``scan_out``. With ``SCAN_BREAK`` set it cuts one
+  chain in the middle and must fail.
 
 Sign-off runs the testbench on the RTL and the netlists with coverage and
 mutants, and checks equivalence, clock-domain crossings, timing, the
@@ -1015,3 +1019,15 @@ falls short of the 49,000 standard cells that the requirements name. The
 planned size is therefore corrected to about 35,000 standard cells as
 placed, taps aside, and the design is not padded to reach the larger
 figure.
+
+16 RTL freeze
+=============
+
+The RTL under ``rtl/`` is frozen at commit 888b17f, the last change to it,
+which the first full pass from placement to GDS and sign-off implemented. A
+later change to ``rtl/`` needs a reason from a report, a review finding or a
+failing test, and is listed in this section with that reason and the run
+that showed it. Changes to synthesis settings, constraints and the physical
+flow are not RTL changes; they are recorded in ``runs/``.
+
+No RTL change has been made since the freeze.
