@@ -33,13 +33,8 @@ set_dont_use $dont_use_cells
 # Parasitics and constraints
 # ----------------------------------------------------------------------------
 
-# The SPEF is read first, then the constraints. The repair times each net it
-# touches from global routes, which a routed database does not keep, so the
-# block is routed globally again with the global route stage's layers, and
-# the SPEF read once more over that estimate times every net that no session
-# has changed. This order ran through; with the estimate made before the
-# first SPEF read, repair_design stopped with EST-0104 (inconsistent
-# parasitics state).
+# The extracted SPEF times the database as it stands, for the summary before
+# the repair.
 foreach corner $corners {
     read_spef -corner $corner $::env(ECO_SPEF)
 }
@@ -52,18 +47,6 @@ set_propagated_clock [all_clocks]
 # modes' own case analysis.
 if {$mode eq "func"} {
     unset_case_analysis [get_ports scan_en]
-}
-
-set_layer_parasitics
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2    0.50
-set_global_routing_layer_adjustment M3    0.35
-set_global_routing_layer_adjustment M4    0.25
-set_global_routing_layer_adjustment M5-M7 0.15
-global_route -allow_congestion
-estimate_parasitics -global_routing
-foreach corner $corners {
-    read_spef -corner $corner $::env(ECO_SPEF)
 }
 
 proc timing_summary {name} {
@@ -139,6 +122,28 @@ proc legalize_changes {} {
         puts "ECO: legalization with unchanged cells locked failed, every cell may move"
         detailed_placement
     }
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics for the repair
+# ----------------------------------------------------------------------------
+
+# The repair times each net it touches from global routes, which a routed
+# database does not keep, so the block is routed globally again with the
+# global route stage's layers, after the fillers are gone; the SPEF read
+# once more over that estimate times every net that no session has changed.
+# With the fillers removed after the estimate instead, repair_design stopped
+# with EST-0104 (inconsistent parasitics state).
+set_layer_parasitics
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2    0.50
+set_global_routing_layer_adjustment M3    0.35
+set_global_routing_layer_adjustment M4    0.25
+set_global_routing_layer_adjustment M5-M7 0.15
+global_route -allow_congestion
+estimate_parasitics -global_routing
+foreach corner $corners {
+    read_spef -corner $corner $::env(ECO_SPEF)
 }
 
 # ----------------------------------------------------------------------------
