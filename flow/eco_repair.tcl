@@ -42,12 +42,14 @@ set ::clock_tree_built 1
 source constraints/ohp_$mode.sdc
 set_propagated_clock [all_clocks]
 
-# In the functional mode the chains' shift paths get hold repair as well:
-# scan_en is left free here, and sign-off holds it in each mode by the
-# modes' own case analysis.
-if {$mode eq "func"} {
-    unset_case_analysis [get_ports scan_en]
-}
+# scan_en is left free in both modes, and sign-off holds it in each mode by
+# the mode's own case analysis. In the functional mode the chains' shift
+# paths then get hold repair as well. In the shift mode the D pins keep
+# their hold checks: the Liberty of SDFHx1 gives D two hold checks
+# conditioned on !SE and one with no condition, and with scan_en held at 1
+# this session timed no path into a scan flop's D pin, while sign-off
+# times the unconditioned check (run signoff-01: 563 endpoints at FF).
+unset_case_analysis [get_ports scan_en]
 
 proc timing_summary {name} {
     global corners report_dir
