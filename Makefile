@@ -118,15 +118,19 @@ $(BUILD)/7_2_eco_shift.odb: $(BUILD)/7_1_eco_func.odb flow/eco_repair.tcl flow/s
 
 $(BUILD)/7_eco.odb: $(BUILD)/7_2_eco_shift.odb flow/eco_route.tcl flow/def2gds.py $(SETUP) $(SDC)
 	$(call stage,ECO_IN=$< ECO_NETS=$(BUILD)/7_2_eco_shift.nets $(OPENROAD) flow/eco_route.tcl,7_3_eco_route)
+	$(call sdc_matched,7_3_eco_route)
 
 # One session a corner: with several loaded, every view gets the slow
 # corner's clock-to-output
 views: $(BUILD)/views/ohp_fast.lib
 
-$(BUILD)/views/ohp_fast.lib: $(BUILD)/7_eco.odb flow/views.tcl $(SETUP) $(SDC)
-	$(call stage,VIEW_CORNER=slow $(OPENROAD) flow/views.tcl,7_views_slow)
-	$(call stage,VIEW_CORNER=typical $(OPENROAD) flow/views.tcl,7_views_typical)
-	$(call stage,VIEW_CORNER=fast $(OPENROAD) flow/views.tcl,7_views_fast)
+$(BUILD)/views/ohp_fast.lib: $(BUILD)/7_eco.odb flow/views.tcl constraints/ohp_shift.sdc $(SETUP) $(SDC)
+	$(call stage,VIEW_CORNER=slow $(OPENROAD) flow/views.tcl,8_views_slow)
+	$(call sdc_matched,8_views_slow)
+	$(call stage,VIEW_CORNER=typical $(OPENROAD) flow/views.tcl,8_views_typical)
+	$(call sdc_matched,8_views_typical)
+	$(call stage,VIEW_CORNER=fast $(OPENROAD) flow/views.tcl,8_views_fast)
+	$(call sdc_matched,8_views_fast)
 
 # ----------------------------------------------------------------------------
 # Sign-off: the signoff command, then the project's own checks
@@ -140,8 +144,9 @@ own-checks: $(BUILD)/7_eco.odb
 	SCAN_NETLIST=$(BUILD)/7_eco.v SCAN_ODB=$(BUILD)/7_eco.odb bash scripts/scan_shift_sim.sh
 	bash scripts/xcheck_reset.sh
 
-# Each own check on a bad input from tests/cases must fail: a wrong skew
-# schedule, a database with every cell swapped to SLVT, a broken scan chain
+# Each own check must fail on a bad input: a wrong skew schedule and a copy
+# with every cell swapped to SLVT from tests/cases, a scan chain cut in the
+# simulation (SCAN_BREAK) and a run without the core reset.
 BAD := $(BUILD)/bad
 
 own-checks-bad: $(BUILD)/7_eco.odb
@@ -156,11 +161,16 @@ own-checks-bad: $(BUILD)/7_eco.odb
 	! SCAN_BREAK=3 SCAN_WORK=$(BAD)/scan_shift SCAN_NETLIST=$(BUILD)/7_eco.v SCAN_ODB=$(BUILD)/7_eco.odb \
 	  bash scripts/scan_shift_sim.sh > $(BAD)/scan_shift_sim.log 2>&1
 	grep '^FAIL  chain 3 ' $(BAD)/scan_shift_sim.log
+	! XCHECK_PLUSARGS=+no_core_reset bash scripts/xcheck_reset.sh > $(BAD)/xcheck_reset.log 2>&1
+	grep '^XCHECK FAIL' $(BAD)/xcheck_reset.log
 
-# Both run to the end, and either one failing fails the target
+# Both run to the end, and either one failing fails the target.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 signoff: $(BUILD)/7_eco.odb views
 	status=0; \
-	signoff run signoff/ohp.toml -j 8 || status=1; \
+	signoff run signoff/ohp.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) own-checks-bad || status=1; \
 	exit $$status

@@ -37,7 +37,7 @@ set start_util_band   1.0
 # Database
 # ----------------------------------------------------------------------------
 
-set odb_file   [setting CHECK_ODB build/ohp/6_final.odb]
+set odb_file   [setting CHECK_ODB build/ohp/7_eco.odb]
 set synth_file [setting CHECK_SYNTH build/ohp/1_synth.v]
 foreach file [list $odb_file $synth_file] {
     if {![file readable $file]} { give_up "missing file $file" }

@@ -37,8 +37,8 @@ set offset_tolerance   15.0
 # Slow corner alone
 # ----------------------------------------------------------------------------
 
-set odb_file      [setting CHECK_ODB build/ohp/6_final.odb]
-set spef_file     [setting CHECK_SPEF build/ohp/6_final.spef]
+set odb_file      [setting CHECK_ODB build/ohp/7_eco.odb]
+set spef_file     [setting CHECK_SPEF build/ohp/7_eco.spef]
 set schedule_file [setting CHECK_SCHEDULE flow/skew_schedule.csv]
 set sdc_file      constraints/ohp_func.sdc
 foreach file [list flow/setup.tcl $odb_file $schedule_file $sdc_file] {

@@ -9,8 +9,8 @@
 # a broken chain that the check must report.
 set -u -o pipefail
 
-netlist=${SCAN_NETLIST:-build/ohp/6_final.v}
-odb=${SCAN_ODB:-build/ohp/6_final.odb}
+netlist=${SCAN_NETLIST:-build/ohp/7_eco.v}
+odb=${SCAN_ODB:-build/ohp/7_eco.odb}
 work=${SCAN_WORK:-build/ohp/scan_shift}
 lib_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
 models="tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv"

@@ -5,6 +5,7 @@
 #
 # Exits 0 only when the simulation reaches its end and every control output
 # is known after both resets. A missing tool or kit file exits 2.
+# XCHECK_PLUSARGS=+no_core_reset leaves the core reset out and must fail.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -79,7 +80,7 @@ if ! iverilog -g2012 -s ohp_xcheck_tb -o "$build/xcheck.vvp" \
   exit 1
 fi
 
-vvp -n "$build/xcheck.vvp" > "$build/simulation.log" 2>&1
+vvp -n "$build/xcheck.vvp" ${XCHECK_PLUSARGS:-} > "$build/simulation.log" 2>&1
 status=$?
 cat "$build/simulation.log"
 if [ $status -ne 0 ] || ! grep -q "^XCHECK PASS" "$build/simulation.log"; then
