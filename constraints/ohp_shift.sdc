@@ -69,7 +69,8 @@ set_output_delay {*}$scan_outside -min 0    $functional_outputs
 set_input_delay {*}$scan_outside 0 [get_ports core_rst_n]
 
 # core_rst_n stays asynchronous in this mode and only feeds the first stage
-# of the reset synchronizer. The bound keeps its wire within one core_clk
-# period, and a hold check has no meaning for it.
+# of the reset synchronizer. The functional mode's bound of one core_clk
+# period is kept, since the layout is the same, and a hold check has no
+# meaning for it.
 set_max_delay 888.889 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]

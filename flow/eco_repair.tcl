@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_repair.tcl           Timing repair on the routed database, one mode a session
+# eco_repair.tcl           Routed-database repair, one mode a session
 # ============================================================================
 #
 # Environment:

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# spef_drop.py             Copy a SPEF without the nets that an ECO changed
+# spef_drop.py             SPEF copy without the changed nets
 # ============================================================================
 #
 # Usage: spef_drop.py IN.spef NETS.txt OUT.spef

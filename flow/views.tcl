@@ -15,40 +15,44 @@ if {![dict exists $corner_tag $corner]} {
 set view_dir $build_dir/views
 file mkdir $view_dir
 
-# The views come from the hand-off database, the ECO's
-set source_db $build_dir/7_eco.odb
-if {[info exists ::env(VIEW_SOURCE)]} { set source_db $::env(VIEW_SOURCE) }
-
 foreach lib [corner_libs $corner] {
     read_liberty $lib
 }
-read_db $source_db
+read_db $build_dir/7_eco.odb
 
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# The kit has one set of extraction rules, so the corners share one SPEF
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $view_dir/${design}_$corner.spef
-read_spef $view_dir/${design}_$corner.spef
+# The kit has one set of extraction rules, so every corner reads the SPEF
+# that the ECO stage extracted
+read_spef $build_dir/7_eco.spef
+if {$corner eq "slow"} {
+    file copy -force $build_dir/7_eco.spef $view_dir/$design.spef
+}
 
 # ----------------------------------------------------------------------------
 # Constraints for the timing view
 # ----------------------------------------------------------------------------
 
-# The view is written from a copy of the SDC without set_driving_cell: the
-# port's driver would otherwise be counted into every arc of the view.
-set file [open constraints/ohp_func.sdc]
-set text [string map {"\\\n" " "} [read $file]]
-close $file
-set view_sdc $build_dir/views_${corner}_func.sdc
-set file [open $view_sdc w]
-foreach line [split $text "\n"] {
-    if {![regexp {^\s*set_driving_cell\M} $line]} { puts $file $line }
+# The view is written from copies of the SDC without set_driving_cell: the
+# port's driver would otherwise be counted into every arc of the view. The
+# driver is set in ohp_common.sdc, which the functional SDC sources.
+proc copy_without_driver {source target {replace {}}} {
+    set file [open $source]
+    set text [string map {"\\\n" " "} [read $file]]
+    close $file
+    set file [open $target w]
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*set_driving_cell\M} $line]} continue
+        puts $file [string map $replace $line]
+    }
+    close $file
 }
-close $file
+set view_common $build_dir/views_${corner}_common.sdc
+set view_sdc $build_dir/views_${corner}_func.sdc
+copy_without_driver constraints/ohp_common.sdc $view_common
+copy_without_driver constraints/ohp_func.sdc $view_sdc [list constraints/ohp_common.sdc $view_common]
 
 set ::clock_tree_built 1
 source $view_sdc

@@ -115,6 +115,15 @@ names  = ["haddr[0]", "haddr[1]", "hsize", "htrans[0]"]
 reason = "every AHB-Lite access is a word access, so hsize and haddr[1:0] are ignored, and htrans[1] alone tells a transfer from IDLE or BUSY (Interface, section 6.1)"
 
 # ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+[frozen]                           # the ECO against the routed layout it starts from
+start  = "build/ohp/6_final.odb"
+keep   = ["logic", "pins", "outline"]
+reason = "the ECO stage repairs design rules, setup and hold by buffering and sizing alone, and leaves the ports, their pins and the outline as routed"
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 
