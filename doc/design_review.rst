@@ -86,11 +86,14 @@ it. Rows C1 to C4 are later cases that changed the architecture.
 |     |                                                            |          | advances on rx_valid only.                           |                              |
 +-----+------------------------------------------------------------+----------+------------------------------------------------------+------------------------------+
 
-These cases were worked and found sound: the FAS search at every offset
-through the two-word window and shifter, slot ownership at row boundaries,
-folding within five cycles, BIP-8 frame placement, the counter sources, TTI
-capture, the egress cadence, commit and snapshot toggles at the 4.5:1 clock
-ratio, OTU1 at 2% valid cycles and long valid gaps, LCK, OCI and TTI commits
-in mid-frame, scan shift through the clock multiplexers and gates, the port
-paths, the fan-out of the alignment window, the hold cost of the macro
-offsets, the pin counts of each edge and the static IR drop.
+These cases were worked through on paper against the plan and showed no
+fault: the FAS search at every offset through the two-word window and
+shifter, slot ownership at row boundaries, folding within five cycles,
+BIP-8 frame placement, the counter sources, TTI capture, the egress
+cadence, commit and snapshot toggles at the 4.5:1 clock ratio, OTU1 at 2%
+valid cycles and long valid gaps, LCK, OCI and TTI commits in mid-frame,
+scan shift through the clock multiplexers and gates, the port paths, the
+fan-out of the alignment window, the hold cost of the macro offsets, the
+pin counts of each edge and the static IR drop. Of these, the bench runs of
+the Specification, section 14 and the layout runs in ``runs/`` test all but
+the pin counts, which the floorplan check counts.

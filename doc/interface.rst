@@ -267,7 +267,8 @@ a meaning only with ``tx_valid``.
 
 ``tx_data`` is unscrambled, with the FEC area (words 239 to 254) set to zero.
 The encoder computes the RS(255,239) parity into the FEC area and scrambles
-the frame as ITU-T G.709, Annex A and clause 11.2 define. A word with
+the frame as ITU-T G.709 (*Interfaces for the optical transport network*),
+Annex A and clause 11.2 define. A word with
 ``tx_ais`` high is PN-11 AIS, and the encoder must send it unchanged, without
 parity and without scrambling. The overhead and maintenance signals that the
 egress carries are specified in the Specification, section 3.3.

@@ -34,7 +34,8 @@ protocols are specified in the Dietikon-OHP Interface.
 Byte *b* (0 to 15) of a 128-bit word occupies bits [127-8b -: 8]. Byte 0 is
 the first on the line, and bit 7 of each byte goes first. An OTUk frame has
 four rows (0 to 3) of 255 words (column words 0 to 254), 4080 bytes a row.
-Byte *b* of column word *c* is column 16c + b + 1 of ITU-T G.709, clause 11.
+Byte *b* of column word *c* is column 16c + b + 1 of ITU-T G.709 (*Interfaces for the optical transport network*),
+clause 11.
 
 Word 0 of each row carries the overhead as follows (ITU-T G.709, clauses 15.6
 and 15.7).
@@ -170,7 +171,8 @@ consecutive mismatches declare OOM. In OOM the expected value is the
 received value plus one, and two consecutive matches return to IM. After
 an OOF, the first frame checked only loads the expected value.
 
-The defects follow ITU-T G.798, clause 6.2, with their persistence in frames
+The defects follow ITU-T G.798 (*Characteristics of optical transport network hierarchy equipment functional blocks*),
+clause 6.2, with their persistence in frames
 set by register:
 
 * dLOF is set after LOF_PERSIST[15:0] consecutive frames in OOF and cleared
@@ -918,8 +920,7 @@ cycle of raw-row and egress latency, and the counter step is registered
 
 The specification and a transaction-level reference model in SystemVerilog
 come before the RTL. The self-checking testbench is written from this
-specification and the Interface by an engineer who did not write the RTL,
-and checks the egress, the raw-row stream, the counters and the registers
+specification and the Interface, apart from the RTL, and checks the egress, the raw-row stream, the counters and the registers
 against the model. Every run sends scrambled frames. The decoder stand-in
 returns the corrections of the injected errors, marks a codeword with more
 than eight errors uncorrectable, delivers at the deadline with up to 64
@@ -1023,8 +1024,9 @@ figure.
 16 RTL freeze
 =============
 
-The RTL under ``rtl/`` is frozen at commit 888b17f, the last change to it,
-which the first full pass from placement to GDS and sign-off implemented. A
+The RTL under ``rtl/`` is frozen at commit 888b17f, the last change to it
+and the RTL of the first full pass from placement to GDS (runs droute-01
+and signoff-01). A
 later change to ``rtl/`` needs a reason from a report, a review finding or a
 failing test, and is listed in this section with that reason and the run
 that showed it. Changes to synthesis settings, constraints and the physical

@@ -15,7 +15,8 @@ Results up to the tree:
   SS with ideal clocks, on ``dec_raw_valid``, against +62.4 ps in place-03;
   TNS 0.
 * Clock tree: ``flow/cts.tcl`` stopped three times at the same point, twice
-  on four threads and once on one, in the second round of
+  on four threads and once from a copy set to one thread, in the second
+  round of
   ``settle_clusters`` (the skew schedule's clusters hung again after
   legalization) while timing was updated, with a segmentation fault inside
   OpenSTA::

@@ -41,8 +41,8 @@ Crossings and unread inputs
   synchronizer as a synchronizer of its own (naming it in the main entry
   made it asynchronous everywhere, and its synchronous use in the hclk
   domain then failed the scheme), and the shadow and snapshot registers as
-  qualified data. A run of ``--only crossings`` with them passed 7 of 7
-  items. The six unread AHB-Lite inputs are listed under ``[[allow]]`` with
+  qualified data. ``signoff run --only crossings`` with them, at commit
+  8073113, passed 7 of 7 items. The six unread AHB-Lite inputs are listed under ``[[allow]]`` with
   the Interface, section 6.1 as reason.
 
 scan_out[0] and the queue macros' tie-low inputs
@@ -70,7 +70,7 @@ Hold in the shift mode
   mode) become paths of one clock: the bus tree reaches its flops about
   40 ps before the core tree reaches the capture flops, and the D-pin hold
   check of 563 endpoints fails at FF. The input ``hresetn`` into its core
-  synchronizer misses by 21.3 ps for the same reason. The ECO now repairs
+  synchronizer misses by 21.3 ps at FF (18.5 ps at SS) for the same reason. The ECO now repairs
   hold in each mode in a session of its own (``flow/eco_repair.tcl``) and
   routes both sets of changes once.
 
@@ -97,13 +97,18 @@ shift setup WNS              +505.9 ps  +602.4 ps  +654.9 ps
 shift hold WNS               -18.5 ps   -17.8 ps   -21.3 ps
 ===========================  =========  =========  =========
 
-Passed: DRC of the GDS (258 rules on 48 of 238 windows, 0 violations), LVS
+Passed groups: DRC of the GDS (258 rules on 48 of 238 windows, 0 violations), LVS
 (0 opens, 0 shorts of 39,714 nets), static IR drop 0.88% on VDD and 1.19%
 on VSS (limit 3%), power 81.2 mW at TT on the workload (macros 64.0 mW as
 their Liberty gives it), routing, electrical, clocks (clock skew 50.6 ps,
 clock slew 33.1 ps), constrained, exceptions, sdc, bench, mutants (29 of
-30), coverage (99.5% lines, 98.5% branches), gate-level simulation, macros,
-grid, placement.
+30), coverage (99.5% lines, 98.5% branches), gate-level simulation, macros
+(placement, LEF, Liberty and models of the macros; the macro inputs that
+failed are items of equiv and rtl), grid and placement.
+
+The 64.0 mW of the macros is what their Liberty gives at the workload's
+activity, twice the 32 mW that the Dietikon-OHP Specification, section 11
+budgets for them. The drop stays under the limit with it.
 
 Also failed: ``record`` (an error, not a figure): ``runs/signoff.csv`` had no
 row for ``ohp`` yet. The hand-off run is made with ``--record``.
