@@ -25,7 +25,7 @@ define sdc_matched
 	@! grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(LOGS)/$(1).log
 endef
 
-.PHONY: synth floorplan pdn place ci-place cts groute route finish eco views signoff own-checks own-checks-bad ci picture clean
+.PHONY: synth floorplan pdn place ci-place cts groute route finish eco views signoff own-checks own-checks-bad picture-route ci picture clean
 
 synth:     $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_3_pins.odb
@@ -185,6 +185,11 @@ picture: $(PICTURE_DB) scripts/dump_instances.tcl scripts/layout_picture.py
 	@mkdir -p $(BUILD)/reports
 	DATABASE=$(PICTURE_DB) OUTPUT=$(BUILD)/reports/instances.csv $(OPENROAD) scripts/dump_instances.tcl > $(LOGS)/picture.log 2>&1
 	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(BUILD)/reports/instances.csv $(BUILD)/reports/layout.png
+
+# Upper metals of the hand-off GDS
+picture-route: $(BUILD)/7_eco.odb scripts/gds_picture.py
+	@mkdir -p $(BUILD)/reports
+	$${PYTHON_EXE:-python3} scripts/gds_picture.py $(BUILD)/7_eco.gds $(BUILD)/reports/route.png
 
 # ----------------------------------------------------------------------------
 # Landing checks
