@@ -8,3 +8,5 @@ bench-02,1d02c23,bench and mutants,,,,,,,,,,scan-mode capture check; mutants 29/
 cts-01,c2cc41a,clock tree,45.9,0,14.4 SS / 5.0 FF,,,,,,,insertion 334.6 ps; skew 47.6 ps; offsets within 7.6 ps; hold buffers 2.77%; estimated parasitics
 groute-01,e4f92b4,global route,54.1,0,22.2 SS / 4.9 FF,0,,,,,60,no overflow; 393 mm of wire; 0 antenna violations
 droute-01,54392ce,detailed route and finish,,,,0,0,,,,60,routed clean; GDS streamed; insertion 310.0 ps; skew 36.1 ps; offsets within 10.7 ps; hold buffers 3.03%; signoff not run
+signoff-01,ee2df9a,whole sign-off of droute-01,68.9,0,-3.9 FF func / -21.3 FF shift,0,0,,,6225.9,60.0,SIGNOFF FAIL: crossings unlisted; scan_out[0] net name; hold func FF and shift; rtl hreadyout/hresp; no record row
+cts-02,677b28c + synth -nofsm,synthesis to clock tree,58.4,0,,,,,,,,placement +58.4 ps; the tree stage stopped three times in OpenSTA (segmentation fault); not landed
