@@ -161,18 +161,23 @@ own-checks-bad: $(BUILD)/7_eco.odb
 	! SCAN_BREAK=3 SCAN_WORK=$(BAD)/scan_shift SCAN_NETLIST=$(BUILD)/7_eco.v SCAN_ODB=$(BUILD)/7_eco.odb \
 	  bash scripts/scan_shift_sim.sh > $(BAD)/scan_shift_sim.log 2>&1
 	grep '^FAIL  chain 3 ' $(BAD)/scan_shift_sim.log
-	! XCHECK_PLUSARGS=+no_core_reset bash scripts/xcheck_reset.sh > $(BAD)/xcheck_reset.log 2>&1
+	! XCHECK_PLUSARGS=+no_core_reset XCHECK_WORK=$(BAD)/xcheck bash scripts/xcheck_reset.sh > $(BAD)/xcheck_reset.log 2>&1
 	grep '^XCHECK FAIL' $(BAD)/xcheck_reset.log
 
-# Both run to the end, and either one failing fails the target.
+# The own checks run beside the signoff command, into their own logs. All
+# run to the end, and any one failing fails the target.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
 signoff: $(BUILD)/7_eco.odb views
+	@mkdir -p $(LOGS)
 	status=0; \
+	$(MAKE) own-checks > $(LOGS)/own_checks.log 2>&1 & own=$$!; \
+	$(MAKE) own-checks-bad > $(LOGS)/own_checks_bad.log 2>&1 & bad=$$!; \
 	signoff run signoff/ohp.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) own-checks || status=1; \
-	$(MAKE) own-checks-bad || status=1; \
+	wait $$own || { echo "own checks failed, see $(LOGS)/own_checks.log"; status=1; }; \
+	wait $$bad || { echo "own checks on bad inputs failed, see $(LOGS)/own_checks_bad.log"; status=1; }; \
+	grep -E '^(PASS|FAIL) ' $(LOGS)/own_checks.log; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

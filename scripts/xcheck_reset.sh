@@ -5,12 +5,13 @@
 #
 # Exits 0 only when the simulation reaches its end and every control output
 # is known after both resets. A missing tool or kit file exits 2.
-# XCHECK_PLUSARGS=+no_core_reset leaves the core reset out and must fail.
+# XCHECK_PLUSARGS=+no_core_reset leaves the core reset out and must fail;
+# XCHECK_WORK keeps the simulation's files elsewhere.
 
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/xcheck
+build=${XCHECK_WORK:-build/xcheck}
 cells="${FLOW_HOME:-}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 
 # ----------------------------------------------------------------------------

@@ -84,15 +84,19 @@ clean clone with an empty HOME it took about 18 minutes.
 |---|---|
 | `make synth` | `build/ohp/1_synth.v` |
 | `make floorplan`, `make pdn` | floorplan, macros, pins and power grid |
-| `make place` | scan replacement, global placement, chain stitching, detailed placement: `build/ohp/3_place.odb` |
-| `make cts`, `make groute`, `make route`, `make finish` | clock trees, global and detailed routing, fill and GDS |
-| `make views` | hand-off views: LEF, Liberty per corner, netlist, SPEF, SDC |
-| `make signoff` | the `signoff` run and the own checks (clock tree, cells, scan shift, four-state reset) |
-| `make picture` | `build/ohp/reports/layout.png` from the latest database |
+| `make place` | scan replacement, global placement, chain stitching, detailed placement: `3_place.odb` |
+| `make cts`, `make groute`, `make route`, `make finish` | clock trees, global and detailed routing, fill, SPEF and GDS: `6_final.odb` |
+| `make eco` | hold repair in the functional and the shift mode, routing of the changes, fill, netlist, SPEF and GDS: `7_eco.odb`, the hand-off layout |
+| `make views` | hand-off views from `7_eco`: LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC |
+| `make signoff` | the views, the whole `signoff` run, `make own-checks` and `make own-checks-bad`; `SIGNOFF_ARGS=--record` also renews `runs/signoff.csv` |
+| `make own-checks` | clock tree, cells, scan shift and four-state reset checks on `7_eco` |
+| `make own-checks-bad` | the same checks on their bad inputs, each of which must fail |
+| `make picture`, `make picture-route` | placement coloured by unit (`PICTURE_DB`, `3_place.odb` unless set), and M4 to M7 of the hand-off GDS |
 | `make ci` | the landing checks |
 
-`build/` is a working folder and is never committed. Every result can be
-rebuilt from the committed files.
+Every stage writes its database and log under `build/ohp`, and a later stage
+starts from the database of the one before. `build/` is a working folder and
+is never committed. Every result can be rebuilt from the committed files.
 
 ## Contents
 
@@ -105,4 +109,5 @@ rebuilt from the committed files.
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review |
-| `runs/` | run table and run records |
+| `runs/` | run tables and run records |
+| `tests/cases/` | bad inputs for the own checks |
