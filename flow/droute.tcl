@@ -4,7 +4,9 @@
 
 source flow/setup.tcl
 file mkdir $report_dir
-set_thread_count 4
+# Twelve threads: detailed routing runs alone on the machine's fifteen cores.
+# Results repeat exactly only at this count.
+set_thread_count 12
 read_libraries
 read_db $build_dir/5_1_grt.odb
 if {![grt::have_routes]} {

@@ -10,7 +10,8 @@
 
 source flow/setup.tcl
 file mkdir $report_dir
-set_thread_count 4
+# Twelve threads, as in flow/droute.tcl
+set_thread_count 12
 read_libraries
 read_db $::env(ECO_IN)
 set block [ord::get_db_block]
@@ -52,15 +53,40 @@ global_route -allow_congestion
 # ----------------------------------------------------------------------------
 
 # On a routed block the router can stop with DRT-1231 (a pin without access)
-# on nets the ECO never touched. Every signal wire is then taken up and the
-# block routed again from its guides.
+# on nets the ECO never touched. The wires of every net on that pin's
+# instance are then taken up too and the route run again, up to four times;
+# after that every signal wire is taken up and the block routed again from
+# its guides.
 set route_args [list -output_drc $report_dir/7_eco_drc.rpt -droute_end_iter 64 -verbose 1]
-if {[catch {detailed_route {*}$route_args} message]} {
-    puts "ECO: detailed route stopped ($message), routing every signal net again"
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+set attempt 0
+while {[catch {tee -file $report_dir/7_eco_droute_$attempt.log {detailed_route {*}$route_args}} message]} {
+    set file [open $report_dir/7_eco_droute_$attempt.log]
+    set text "$message\n[read $file]"
+    close $file
+    incr attempt
+    puts "ECO: detailed route stopped, attempt $attempt: $message"
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    if {$attempt > 4 || [llength $pins] == 0} {
+        puts "ECO: routing every signal net again"
+        foreach net [$block getNets] {
+            if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        detailed_route {*}$route_args
+        break
     }
-    detailed_route {*}$route_args
+    foreach {match pin} $pins {
+        set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} { error "ECO: no instance $inst_name for pin $pin" }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                puts "ECO: wires of [$net getName] taken up, on $pin"
+            }
+        }
+    }
 }
 set violations [drt::detailed_route_num_drvs]
 
