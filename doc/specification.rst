@@ -1032,4 +1032,14 @@ failing test, and is listed in this section with that reason and the run
 that showed it. Changes to synthesis settings, constraints and the physical
 flow are not RTL changes; they are recorded in ``runs/``.
 
-No RTL change has been made since the freeze.
+One RTL change has been made since the freeze:
+
+``ohp_ahb_regs``, state register of the AHB-Lite data phase
+  The register ``state`` carries the attribute ``fsm_encoding = "none"``.
+  Reason: the rtl group of run signoff-01 found no netlist registers that
+  pair with ``hreadyout`` and ``hresp``, because Yosys's ``fsm`` pass had
+  re-encoded the state machine and taken both registered outputs into its
+  new state bits. The attribute keeps this one state machine as written and
+  changes no behaviour; the bench runs on it in every CI run. With it, the
+  rtl group passed 6 of 6 items on the placed database of run cts-03, and
+  the tree stage needed the fix recorded there.

@@ -558,8 +558,15 @@ proc settle_clusters {} {
     }
 }
 
+# The clusters are hung by reading clock-pin arrivals between netlist edits.
+# With common path pessimism removal on, OpenSTA's incremental update after
+# such edits can stop with a segmentation fault (ArrivalVisitor::
+# pruneCrprArrivals); pessimism removal changes slack, not the arrival at a
+# clock pin, so it is off while the clusters are hung and settled.
+set ::sta_crpr_enabled 0
 hang_clusters 0.0
 settle_clusters
+set ::sta_crpr_enabled 1
 
 puts "Mean flop arrival: [flop_means]"
 
@@ -633,7 +640,9 @@ puts "Mean flop arrival: [flop_means]"
 # Repair changes the loads around the offsets' buffers: clusters that went
 # more than 8 ps off are hung again, and the hold that this costs is
 # repaired once more.
+set ::sta_crpr_enabled 0
 settle_clusters
+set ::sta_crpr_enabled 1
 repair_timing -hold -hold_margin 5 -max_buffer_percent $hold_percent
 detailed_placement
 check_placement

@@ -67,6 +67,10 @@ module ohp_ahb_regs (
   } state_t;
 
   logic          rst;
+  // Kept as written: re-encoded by synthesis, the state machine would take
+  // hreadyout and hresp into its new state bits, and the registers of the
+  // netlist would no longer pair with these.
+  (* fsm_encoding = "none" *)
   state_t        state;
   state_t        state_next;
 
