@@ -41,3 +41,21 @@ The functional session inserted 31 hold buffers and left setup at +69.0 ps
 (SS). The shift session changed 923 cells, new or moved by legalization, and
 left shift setup at +497.6 ps. Both stayed under the 7.5% hold-buffer cap
 that the session computes.
+
+Routing
+=======
+
+The routing session (``7_3_eco_route``) stopped about ten minutes into the
+incremental detailed route::
+
+  [ERROR DRT-1231] Pin hrdata[23]$_SDFFE_PN0P_/SE does not have access point.
+
+The pin belongs to a flop that neither repair session touched. The script's
+fallback then took up every signal wire and routed the block again from its
+guides; its first iteration ended with 11,952 violations, against 11,097 in
+droute-01. The machine was replaced before that route finished, and the
+run's results, this one's build folder among them, were lost. The ECO was
+run again as eco-02 on the rebuilt layout, with a narrower answer to
+DRT-1231 in ``flow/eco_route.tcl``: the wires of every net on the named
+pin's instance are taken up and the route is run again, up to four times,
+before the whole block is rerouted.

@@ -11,3 +11,4 @@ droute-01,54392ce,detailed route and finish,,,,0,0,,,,60,routed clean; GDS strea
 signoff-01,ee2df9a,whole sign-off of droute-01,68.9,0,-3.9 FF func / -21.3 FF shift,0,0,,,6225.9,60.0,SIGNOFF FAIL: crossings unlisted; scan_out[0] net name; hold func FF and shift; rtl hreadyout/hresp; no record row
 cts-02,677b28c + synth -nofsm,synthesis to clock tree,58.4,0,,,,,,,,placement +58.4 ps; the tree stage stopped three times in OpenSTA (segmentation fault); not landed
 cts-03,7b7f2bb,synthesis to clock tree,53.9,0,19.4 SS / 5.0 FF,,,,,,60,state machine of ohp_ahb_regs kept; pessimism removal off while the schedule's clusters are hung; rtl 6 of 6 on the placed database
+eco-01,677b28c,ECO repair and route,69.0,0,+3.0 FF func / +3.0 FF shift (estimated),,,,,,,repair in both modes; route stopped on DRT-1231 and the full reroute was lost with the machine
