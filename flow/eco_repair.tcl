@@ -24,6 +24,12 @@ if {$mode ni {func shift}} {
 }
 set stage "7_eco_$mode"
 
+# Sign-off times the typical corner too, and some shift-mode hold paths were
+# nearly as short there as at FF (run signoff-01), so the repair reads all
+# three corners.
+set corners {slow typical fast}
+dict set corner_tag typical TT
+
 read_libraries
 read_db $::env(ECO_IN)
 set block [ord::get_db_block]
@@ -178,9 +184,9 @@ set hold_left [expr {0.075 * $cell_area / $hold_area - $hold_count}]
 set hold_percent [expr {max(0.0, 100.0 * $hold_left / $cell_count)}]
 puts [format "ECO: %d hold buffers placed, %.2f%% of instances left" $hold_count $hold_percent]
 
-# A margin of 3 ps covers the difference between the global-route estimate
+# A margin of 5 ps covers the difference between the global-route estimate
 # of the new nets and their extracted wires.
-repair_timing -hold -hold_margin 3 -max_buffer_percent $hold_percent
+repair_timing -hold -hold_margin 5 -max_buffer_percent $hold_percent
 
 legalize_changes
 global_route -end_incremental
