@@ -946,7 +946,8 @@ Run                  Covers
 ``maintenance``      LCK, OCI and FORCE_AIS with their priority, commits in mid-frame, the companion
                      sideband, regenerated FAS, MFAS, TTI and BIP-8
 ``registers``        every register's reset value and access, unmapped addresses, hsize, W1C against
-                     a new event, irq, a read behind a write
+                     a new event, irq, a read behind a write, address phases held by a second
+                     slave's wait states, IDLE and BUSY with hsel high
 ``reset_core``       core_rst_n alone in mid-traffic after odd and even counts of commits and
                      snapshots and in each cycle of both handshakes, the automatic commit with
                      shadow writes waiting
