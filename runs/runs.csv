@@ -5,6 +5,7 @@ place-02,f4b979b + crossing bounds at 500 ps,detailed placement,28.7,0,-2.2 (ide
 place-03,888b17f,detailed placement,62.4,0,-2.3 (ideal),,,35138,4154,,,registered row-buffer ownership and counter step; worst paths now the raw-row outputs
 bench-01,31c6f33,bench and mutants,,,,,,,,,,twelve runs pass in 17.4 s; mutants 28/30 and 19/20
 bench-02,1d02c23,bench and mutants,,,,,,,,,,scan-mode capture check; mutants 29/30 and 19/20
+bench-03,53bd3c7,bench and mutants,,,,,,,,,,second slave and IDLE/BUSY in the registers run; mutants 29/30 and 19/20; twelve runs in 21.9 s; survivors 29 and 102 not reachable from the ports
 cts-01,c2cc41a,clock tree,45.9,0,14.4 SS / 5.0 FF,,,,,,,insertion 334.6 ps; skew 47.6 ps; offsets within 7.6 ps; hold buffers 2.77%; estimated parasitics
 groute-01,e4f92b4,global route,54.1,0,22.2 SS / 4.9 FF,0,,,,,60,no overflow; 393 mm of wire; 0 antenna violations
 droute-01,54392ce,detailed route and finish,,,,0,0,,,,60,routed clean; GDS streamed; insertion 310.0 ps; skew 36.1 ps; offsets within 10.7 ps; hold buffers 3.03%; signoff not run

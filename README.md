@@ -53,8 +53,8 @@ listed below.
 | Static IR drop | 3% a rail | not measured | open |
 | Router DRC, antennas, opens | none | 0, 0, 0 | droute-01 |
 | DRC, LVS of the GDS | clean | not run | open |
-| RTL coverage | 90% lines and branches | 99.1% lines, 98.3% branches at 4dff997; measured again by every CI run | bench-01 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; two survivors listed in runs/bench-01.rst | bench-02 |
+| RTL coverage | 90% lines and branches | 99.5% lines, 98.5% branches at 53bd3c7; measured again by every CI run | bench-03 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; two survivors listed in runs/bench-01.rst | bench-03 |
 
 ## Tools
 
