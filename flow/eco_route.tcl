@@ -59,7 +59,7 @@ global_route -allow_congestion
 # its guides.
 set route_args [list -output_drc $report_dir/7_eco_drc.rpt -droute_end_iter 64 -verbose 1]
 set attempt 0
-while {[catch {tee -file $report_dir/7_eco_droute_$attempt.log {detailed_route {*}$route_args}} message]} {
+while {[catch {tee -file $report_dir/7_eco_droute_$attempt.log [list detailed_route {*}$route_args]} message]} {
     set file [open $report_dir/7_eco_droute_$attempt.log]
     set text "$message\n[read $file]"
     close $file
