@@ -116,8 +116,15 @@ $(BUILD)/7_2_eco_shift.odb: $(BUILD)/7_1_eco_func.odb flow/eco_repair.tcl flow/s
 	  $(OPENROAD) flow/eco_repair.tcl,7_2_eco_shift)
 	$(call sdc_matched,7_2_eco_shift)
 
+# The changes are routed with every other signal net again: routed
+# incrementally, the block stopped on DRT-1231 after 40 minutes, at a flop
+# that no repair had touched (run eco-02), and a full route from the guides
+# converges in about 50.
+ECO_ROUTE ?= full
+
 $(BUILD)/7_eco.odb: $(BUILD)/7_2_eco_shift.odb flow/eco_route.tcl flow/def2gds.py $(SETUP) $(SDC)
-	$(call stage,ECO_IN=$< ECO_NETS=$(BUILD)/7_2_eco_shift.nets $(OPENROAD) flow/eco_route.tcl,7_3_eco_route)
+	$(call stage,ECO_IN=$< ECO_NETS=$(BUILD)/7_2_eco_shift.nets ECO_ROUTE=$(ECO_ROUTE) \
+	  $(OPENROAD) flow/eco_route.tcl,7_3_eco_route)
 	$(call sdc_matched,7_3_eco_route)
 
 # One session a corner: with several loaded, every view gets the slow

@@ -5,6 +5,7 @@
 # Environment:
 #   ECO_IN    database that the repair sessions left (flow/eco_repair.tcl)
 #   ECO_NETS  nets that they changed, one a line
+#   ECO_ROUTE incremental (default) or full: every signal net routed again
 #
 # Writes 7_eco.odb, .def, .v, .spef and .gds: the hand-off layout.
 
@@ -58,6 +59,15 @@ global_route -allow_congestion
 # after that every signal wire is taken up and the block routed again from
 # its guides.
 set route_args [list -output_drc $report_dir/7_eco_drc.rpt -droute_end_iter 64 -verbose 1]
+set route_mode incremental
+if {[info exists ::env(ECO_ROUTE)]} { set route_mode $::env(ECO_ROUTE) }
+if {$route_mode ni {incremental full}} { error "ECO_ROUTE must be incremental or full" }
+if {$route_mode eq "full"} {
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "ECO: every signal wire taken up, the block is routed again from its guides"
+}
 set attempt 0
 while {[catch {tee -file $report_dir/7_eco_droute_$attempt.log [list detailed_route {*}$route_args]} message]} {
     set file [open $report_dir/7_eco_droute_$attempt.log]
