@@ -54,3 +54,24 @@ net again from the guides (``ECO_ROUTE = full`` in the Makefile), as
 droute-02 did in 50 minutes. An earlier try of the incremental route had
 never reached the router: the braced command given to ``tee`` stopped Tcl
 first, and the stage fell back to the full route.
+
+The full route took 57 min 51 s of wall time (9 h 46 min of CPU) and peaked
+at 19.0 GB. The violations per iteration were 11,959, 1,076, 509, 20, 6, 6
+and 0. It left 313,300 um of wire and 412,124 vias, with no DRC violation,
+antenna or open net (``7_eco_summary.rpt``). The port net that synthesis
+had named after ``scan_out[0]`` was renamed as planned::
+
+  ECO: net scan_out[0] renamed scan_out_0_net, since port scan_out[0] lies on scan_out[0]3031
+
+The flow's own timing of ``7_eco.odb`` with its extracted SPEF, in the
+functional mode, is given below (``7_eco_final.rpt``).
+
+==========  ==========  ==========  ==========  ==========
+Database    SS setup    SS hold     FF setup    FF hold
+==========  ==========  ==========  ==========  ==========
+6_final     +54.4 ps    +11.7 ps    +173.4 ps   -4.2 ps
+7_eco       +48.4 ps    +17.8 ps    +174.3 ps   +2.8 ps
+==========  ==========  ==========  ==========  ==========
+
+The shift mode and the TT corner are timed only by the sign-off run
+(signoff-02).
