@@ -121,7 +121,8 @@ reason = "every AHB-Lite access is a word access, so hsize and haddr[1:0] are ig
 [frozen]                           # the ECO against the routed layout it starts from
 start  = "build/ohp/6_final.odb"
 keep   = ["logic", "pins", "outline"]
-reason = "the ECO stage repairs design rules, setup and hold by buffering and sizing alone, and leaves the ports, their pins and the outline as routed"
+except = ["scan_out[0]", "u_corr_queue.u_queue_hi.u_macro", "u_corr_queue.u_queue_lo.u_macro"]
+reason = "the ECO stage repairs design rules, setup and hold by buffering and sizing alone, and leaves the ports, their pins and the outline as routed; the routed layout keeps the queue macros' tie-low net under the name scan_out[0], so a netlist written from it joins that net to the port, and the ECO renames the net, which changes no connection but shows the port and both macros as changed"
 
 # ----------------------------------------------------------------------------
 # Power
