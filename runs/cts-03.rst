@@ -73,5 +73,8 @@ Worst offset error               7.6 ps          7.8 ps
 Mean core_clk flop arrival       --              298.3 ps
 ===============================  ==============  ==============
 
-This build is the one that the flow continues from; the rebuild of the
+The committed RTL adds a comment above the attribute. Synthesised from it,
+the netlist was byte-identical to the one built here (``cmp``), so the later
+stages of this build stand for the committed files. This build is the one
+that the flow continues from; the rebuild of the
 unchanged design was stopped at global route.

@@ -15,3 +15,4 @@ cts-03,7b7f2bb,synthesis to clock tree,53.9,0,19.4 SS / 5.0 FF,,,,,,60,state mac
 eco-01,677b28c,ECO repair and route,69.0,0,+3.0 FF func / +3.0 FF shift (estimated),,,,,,,repair in both modes; route stopped on DRT-1231 and the full reroute was lost with the machine
 droute-02,7b7f2bb,global and detailed route and finish,54.4,0,11.7 SS / -4.2 FF,0,0,,,,60,twelve threads; 49 min 53 s; 312665 um and 405812 vias; ECO stage repairs the rest
 eco-02,9a8a92b,ECO repair and full route,48.4,0,17.8 SS / 2.8 FF func (flow),0,0,,,,,repair in both modes at SS TT FF; incremental route stopped on DRT-1231; full route 57 min 51 s
+signoff-02,d2cdaef,whole sign-off of eco-02,48.4,0,-1.1 FF shift (TNS -3.0) / +2.8 FF func,0,0,33021,,6349.5,,SIGNOFF FAIL: hold shift FF 5 endpoints; frozen except added after (4 of 4); pending rtl row removed
