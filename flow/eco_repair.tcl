@@ -184,12 +184,17 @@ set hold_left [expr {0.075 * $cell_area / $hold_area - $hold_count}]
 set hold_percent [expr {max(0.0, 100.0 * $hold_left / $cell_count)}]
 puts [format "ECO: %d hold buffers placed, %.2f%% of instances left" $hold_count $hold_percent]
 
-# A margin of 5 ps covers the difference between the global-route estimate
-# of the new nets and their extracted wires.
-repair_timing -hold -hold_margin 5 -max_buffer_percent $hold_percent
+# The routing session routes every net again, which cost up to 5.2 ps of
+# hold at FF against this session's estimate (run eco-02, margin 5), so the
+# margin is 8 ps. At 10 ps the shift session stopped at +3.5 ps with
+# RSZ-0064 (run eco-03).
+repair_timing -hold -hold_margin 8 -max_buffer_percent $hold_percent
 
+# These guides only time the new nets, and the routing session routes the
+# whole block globally again, so congestion here is no error (GRT-0116 after
+# 211 new buffers at a 10 ps margin).
 legalize_changes
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 timing_summary ${stage}_after
 
 # ----------------------------------------------------------------------------
