@@ -1,6 +1,6 @@
-=======================================
+========================================
 Run eco-03: hold margin of the ECO stage
-=======================================
+========================================
 
 Run eco-03 repeats the ECO stage of eco-02 on the same ``6_final.odb`` with
 a wider hold margin, to close the shift-mode hold miss of run signoff-02
@@ -15,13 +15,13 @@ Repair at 8 and 10 ps
 The sessions' own timing at FF after the repair is given below, with the
 number of cells that each session added, resized or moved.
 
-=======  ============  =====================  ============  =====================
-Margin   func FF hold  func cells changed     shift FF hold shift cells changed
-=======  ============  =====================  ============  =====================
-5 ps     +5.0 ps       188                    +4.1 ps       1,274 (eco-02)
-8 ps     +8.0 ps       957                    +8.0 ps       1,717
-10 ps    +10.0 ps      1,730                  +3.5 ps       1,675
-=======  ============  =====================  ============  =====================
+=======  ============  ==================  =============  ===================
+Margin   func FF hold  func cells changed  shift FF hold  shift cells changed
+=======  ============  ==================  =============  ===================
+5 ps     +5.0 ps       188                 +4.1 ps        1,274 (eco-02)
+8 ps     +8.0 ps       957                 +8.0 ps        1,717
+10 ps    +10.0 ps      1,730               +3.5 ps        1,675
+=======  ============  ==================  =============  ===================
 
 At 10 ps the functional session first stopped on the global route that
 closes the incremental repair::
