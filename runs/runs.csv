@@ -17,3 +17,4 @@ droute-02,7b7f2bb,global and detailed route and finish,54.4,0,11.7 SS / -4.2 FF,
 eco-02,9a8a92b,ECO repair and full route,48.4,0,17.8 SS / 2.8 FF func (flow),0,0,,,,,repair in both modes at SS TT FF; incremental route stopped on DRT-1231; full route 57 min 51 s
 signoff-02,d2cdaef,whole sign-off of eco-02,48.4,0,-1.1 FF shift (TNS -3.0) / +2.8 FF func,0,0,33021,,6349.5,,SIGNOFF FAIL: hold shift FF 5 endpoints; frozen except added after (4 of 4); pending rtl row removed
 eco-03,52e6b55,ECO repair (8 ps) and full route,56.2,0,+1.8 FF shift / +5.7 FF func (signoff timing),0,0,,,,,hold margin 8 ps; 10 ps stopped on RSZ-0064 at +3.5; route 1 h 19 min beside another route; hold buffers 6.43%
+signoff-03,df7af9e,make signoff from a clean clone (flow of 52e6b55),56.2,0,+1.8 FF shift / +5.7 FF func,0,0,33021,,6437.9,61.1,SIGNOFF PASS 29 passed; 3 h 26 min 38 s; own checks pass; hold buffers 6.43%

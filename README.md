@@ -18,65 +18,61 @@ band. Grey cells are logic that synthesis did not keep under a unit's name.
 
 ## Status
 
-The design is not signed off. The hand-off layout `7_eco` was built from
-synthesis to GDS in one build folder that started empty (runs cts-03,
-droute-02 and eco-02, flow files of commit 9a8a92b), and the whole
-`signoff` run on it, run signoff-02 at commit d2cdaef, ends in
-`SIGNOFF FAIL` with 26 groups passed. Its one open miss is hold in the
-shift mode at FF: -1.1 ps on 5 of 17,835 endpoints (3.0 ps of TNS), listed
-in `signoff/pending`. The other two failures of that run are settled since
-(the `[frozen]` exception for the renamed tie net, commit f517347, and the
-removed rtl row). Every own check passes on `7_eco` and fails on its bad
-input. Figures below come from the runs named, recorded in `runs/`.
+The design is signed off. `make signoff SIGNOFF_ARGS=--record` in a fresh
+clone with an empty build folder built every stage from synthesis to the
+hand-off views and ended in `SIGNOFF PASS` with 29 groups passed and four
+not applicable (run signoff-03, flow files of commit 52e6b55, sign-off at
+commit df7af9e, 3 h 27 min). Every own check passes on `7_eco` and fails on
+its bad input. `signoff/pending` is empty. Figures below come from the runs
+named, recorded in `runs/`.
 
 ![Routed layout, M4 to M7](doc/images/ohp_route.png)
 
-The picture shows M4 to M7 of the eco-02 GDS (`make picture-route`).
+The picture shows M4 to M7 of the signoff-03 GDS (`make picture-route`).
 
 The targets of the requirements against what has been measured are listed
 below.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| core_clk setup, extracted, 5% OCV | no negative slack at 888.9 ps | func +48.4 ps SS, +146.7 TT, +183.3 FF; TNS 0 | signoff-02 |
-| Hold, functional mode | no negative slack | +17.8 ps SS, +8.4 TT, +2.8 FF | signoff-02 |
-| Shift mode (scan_clk) | no negative slack | setup +514.6 ps SS; hold +15.3 SS, +5.1 TT, **-1.1 FF** (open) | signoff-02 |
-| Throughput | one word a cycle | 1000 words per 1000 cycles | signoff-02 bench |
+| core_clk setup, extracted, 5% OCV | no negative slack at 888.9 ps | func +56.2 ps SS, +140.0 TT, +173.7 FF; TNS 0 | signoff-03 |
+| Hold, functional mode | no negative slack | +22.7 ps SS, +13.5 TT, +5.7 FF | signoff-03 |
+| Shift mode (scan_clk) | no negative slack | setup +513.7 ps SS; hold +22.7 SS, +12.3 TT, +1.8 FF | signoff-03 |
+| Throughput | one word a cycle | 1000 words per 1000 cycles | signoff-03 bench |
 | Acquisition | ceil(128/POSITIONS) + 2 = 3 frames | within 3 frames at every tested offset | bench acquire |
-| Size | about 49,000 cells (plan) | 35,614 cells synthesised, 33,021 routed without buffers and ties, 41,405 with them; POSITIONS = 128, the maximum | signoff-02 |
+| Size | about 49,000 cells (plan) | 35,614 cells synthesised, 33,021 routed without buffers and ties, 42,618 with them; POSITIONS = 128, the maximum | signoff-03 |
 | SRAM macros | ten | eight 256x64 and two 256x32 | place-03 |
-| Outline | near 1.3:1 at 54% | 169.83 x 131.76 um die (22,377 um2), 1.289:1, 54.0% at floorplan, 60% routed | signoff-02, droute-02 |
-| Signal layers | M1 to M7 | M2 to M7 routed, M8 and M9 unused | droute-02 |
-| SLVT share | at most 35% of cells | 3.4% (1,424 of 41,405) | signoff-02 |
-| Insertion delay, skew | 350 ps, 80 ps | core_clk 304.1 ps with offsets, skew 43.1 ps; hclk skew 22.2 ps (SS, extracted) | signoff-02 |
-| Skew schedule realization | within 15 ps at SS | rowbuf_read within 12.4 ps, queue_read within 5.8 ps | signoff-02 |
-| Hold buffers | under 8% of cell area | 5.13% (4,467 buffers) | signoff-02 |
-| Clock slew | 60 ps | 47.0 ps at TT | signoff-02 |
-| Static IR drop | 3% a rail | 1.21% VDD, 1.19% VSS, macros from their typical view (estimate) | signoff-02 |
-| Power | macros 32 mW (specification, section 11) | 81.2 mW in all at TT on the workload; macros 64.0 mW from their typical Liberty (estimate, over budget) | signoff-02 |
-| Router DRC, antennas, opens | none | 0, 0, 0 | eco-02 |
-| DRC, LVS of the GDS | clean | DRC 0 on 48 of 238 windows; LVS 0 opens, 0 shorts | signoff-02 |
-| Equivalence, RTL comparison | proved | equiv 6 of 6; rtl registers and macros pass | signoff-02 |
-| Scan shift simulation | every chain | 8 chains of 947 to 1,936 flops, no error | signoff-02 |
-| Four-state reset simulation | no unknown control output | none in 400 cycles | signoff-02 |
-| RTL coverage | 90% lines and branches | 99.5% lines, 98.5% branches; measured again by every CI run | signoff-02 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; two survivors listed in runs/bench-01.rst | signoff-02 |
+| Outline | near 1.3:1 at 54% | 169.83 x 131.76 um die (22,377 um2), 1.289:1, 54.0% at floorplan, 61.1% routed | signoff-03 |
+| Signal layers | M1 to M7 | M2 to M7 routed, M8 and M9 unused | signoff-03 |
+| SLVT share | at most 35% of cells | 3.3% (1,424 of 42,617) | signoff-03 |
+| Insertion delay, skew | 350 ps, 80 ps | core_clk 302.8 ps with offsets, skew 42.8 ps; hclk skew 22.4 ps (SS, extracted) | signoff-03 |
+| Skew schedule realization | within 15 ps at SS | rowbuf_read within 12.7 ps, queue_read within 5.9 ps | signoff-03 |
+| Hold buffers | under 8% of cell area | 6.43% (5,679 buffers) | signoff-03 |
+| Clock slew | 60 ps | 48.8 ps at TT | signoff-03 |
+| Static IR drop | 3% a rail | 1.26% VDD, 1.19% VSS, macros from their typical view (estimate) | signoff-03 |
+| Power | macros 32 mW (specification, section 11) | 81.3 mW in all at TT on the workload; macros 64.0 mW from their typical Liberty (estimate, over budget) | signoff-03 |
+| Router DRC, antennas, opens | none | 0, 0, 0 | signoff-03 |
+| DRC, LVS of the GDS | clean | DRC 0 on 48 of 238 windows; LVS 0 opens of 42,759 nets, 0 shorts | signoff-03 |
+| Equivalence, RTL comparison | proved | equiv 6 of 6; rtl 6 of 6 | signoff-03 |
+| Scan shift simulation | every chain | 8 chains of 947 to 1,936 flops, no error | signoff-03 |
+| Four-state reset simulation | no unknown control output | none in 400 cycles | signoff-03 |
+| RTL coverage | 90% lines and branches | 99.5% lines, 98.5% branches; measured again by every CI run | signoff-03 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; two survivors listed in runs/bench-01.rst | signoff-03 |
 
 Open:
 
-* Hold in the shift mode at FF, -1.1 ps on 5 endpoints (`signoff/pending`).
-  The next step is a further repair round on `7_eco` with a wider margin,
-  then the ECO's routing again.
-* The capture mode (scan_en low on scan_clk) has no SDC and is not timed.
 * The macros have a typical view only, so their paths, power and IR drop
-  are estimates, and their 64.0 mW is twice the budget.
+  are estimates, and their 64.0 mW is twice the budget of the
+  specification, section 11.
+* The capture mode (scan_en low on scan_clk) has no SDC and is not timed.
 * Two mutants survive (runs/bench-01.rst).
-* signoff-02 ran on a layout built in stages from an empty build folder,
-  not from one `make signoff` on a fresh clone; its RTL edit (a comment) was
-  shown to give a byte-identical netlist (run cts-03). A `make signoff` from a
-  clean checkout has not been run.
-* The full route of the ECO stage takes about an hour; the incremental route
-  stopped on DRT-1231 (run eco-02).
+* Shift-mode hold at FF passes by 1.8 ps, with three endpoints from input
+  ports under 2 ps. The ECO's full reroute took up to 6 ps from the repair
+  session's estimate (run eco-03), so a change upstream of the ECO stage
+  can bring the miss back.
+* The ECO stage routes every signal net again (about an hour), since the
+  incremental route stopped on DRT-1231 (run eco-02).
+* The DRC deck ran on 48 of the die's 238 windows.
 
 `runs/signoff.csv` is written by `signoff run --record` and committed as
 that command left it.
@@ -101,7 +97,7 @@ reset simulation (`scripts/xcheck_reset.sh`), the flow through placement
 (`make ci-place`), `signoff run --early` on the placed database, the
 floorplan and scan check (`scripts/check_floorplan.py`) and the document
 check, and prints a closing line with the counts passed and failed. On a
-clean clone with an empty HOME it took about 18 minutes.
+clean clone with an empty HOME it took about 17 minutes.
 
 ## Building
 
