@@ -1,6 +1,6 @@
-==================================================
+===================================================
 Run eco-01: hold repair in both modes after routing
-==================================================
+===================================================
 
 Run eco-01 is ``make eco`` on the droute-01 layout (``6_final.odb`` with its
 SPEF), in three OpenROAD sessions of four threads each: the functional mode's

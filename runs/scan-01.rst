@@ -1,6 +1,6 @@
-===============================================
+================================================
 Run scan-01: scan shift simulation of the layout
-===============================================
+================================================
 
 Run scan-01 is ``scripts/scan_shift_sim.sh`` on the droute-01 layout
 (``6_final.odb`` and the netlist ``6_final.v``) at commit ee2df9a. It traced

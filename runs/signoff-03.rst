@@ -16,6 +16,11 @@ status 0::
 
 Every own check passed on ``7_eco`` and failed on its bad input.
 
+``signoff run signoff/ohp.toml --release -j 8`` on the same build folder at
+commit c289900, with the figures that this run recorded in
+``runs/signoff.csv``, ended in ``SIGNOFF PASS`` with 30 groups passed; its
+record group compared 16 of 16 figures.
+
 Stages
 ======
 

@@ -23,7 +23,8 @@ clone with an empty build folder built every stage from synthesis to the
 hand-off views and ended in `SIGNOFF PASS` with 29 groups passed and four
 not applicable (run signoff-03, flow files of commit 52e6b55, sign-off at
 commit df7af9e, 3 h 27 min). Every own check passes on `7_eco` and fails on
-its bad input. `signoff/pending` is empty. The RTL is frozen at commit
+its bad input. `signoff run --release` on that build passed as well
+(30 groups, commit c289900). `signoff/pending` is empty. The RTL is frozen at commit
 888b17f, with one change since and its reason (specification, section 16).
 Figures below come from the runs named, recorded in `runs/`.
 
