@@ -135,31 +135,7 @@ filler_placement $fillers
 check_placement
 global_connect
 
-# ----------------------------------------------------------------------------
-# Net names
-# ----------------------------------------------------------------------------
-
-# A net may carry a port's name without reaching that port: the output
-# buffer took the port onto a net of its own, and the tie-low net that
-# synthesis named after scan_out[0] kept the name when the scan stitch took
-# the port off it. A Verilog writer joins such a net to the port, so it is
-# renamed before any netlist is written.
-set renamed 0
-foreach net [$block getNets] {
-    set name [$net getName]
-    set bterm [$block findBTerm $name]
-    if {$bterm eq "NULL" || [$bterm getNet] eq $net} continue
-    set base "[regsub -all {[^A-Za-z0-9_]+} $name _]net"
-    set new_name $base
-    set suffix 0
-    while {[$block findNet $new_name] ne "NULL"} {
-        set new_name "${base}_[incr suffix]"
-    }
-    $net rename $new_name
-    puts "ECO: net $name renamed $new_name, since port $name lies on [[$bterm getNet] getName]"
-    incr renamed
-}
-puts "ECO: $renamed nets renamed"
+check_port_net_names
 write_db $build_dir/7_eco.odb
 write_def $build_dir/7_eco.def
 

@@ -27,6 +27,7 @@ global_connect
 # ----------------------------------------------------------------------------
 
 # Written before extraction, which drops the router's patches
+check_port_net_names
 write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
 

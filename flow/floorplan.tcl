@@ -8,10 +8,22 @@ read_verilog $build_dir/1_synth.v
 link_design $design
 
 # ----------------------------------------------------------------------------
-# Core size
+# Outline
 # ----------------------------------------------------------------------------
 
-# Utilization counts synthesized cells and macros over the core area
+# The outline is frozen with the RTL, so that chip integration can place the
+# block and its pins once. The core is 3065 sites by 472 rows, as derived
+# from 54% utilization at 1.3:1 (specification, section 10.1).
+set core_width  165.51
+set core_height 127.44
+
+# The margin is a multiple of both the row height and the M4 pitch (0.048),
+# so rows and macro pins share one grid from the die origin
+set margin 2.16
+set die_width  [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+
+# Starting utilization at that outline
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -24,24 +36,23 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
+# A netlist outside 50% to 56% stops the flow rather than move the outline:
+# below, the block wastes area; above, placement and repair lose their room.
 set utilization 0.54
-set aspect      1.3
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-
-# Width along the data flow, snapped to sites; height snapped to rows
-set site_width 0.054
-set row_height 0.27
-set core_width  [expr {$site_width * round(sqrt($core_area * $aspect) / $site_width)}]
-set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
-
-# The margin is a multiple of both the row height and the M4 pitch (0.048),
-# so rows and macro pins share one grid from the die origin
-set margin 2.16
-set die_width  [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
-    $cell_area $macro_area $core_width $core_height]
+set utilization_min 0.50
+set utilization_max 0.56
+set aspect 1.3
+set start_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
+    $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "floorplan: starting utilization %.1f%% (target %.0f%%, range %.0f%% to %.0f%%), aspect %.3f (target %.1f)" \
+    [expr {100 * $start_utilization}] [expr {100 * $utilization}] \
+    [expr {100 * $utilization_min}] [expr {100 * $utilization_max}] \
+    [expr {$die_width / $die_height}] $aspect]
+if {$start_utilization < $utilization_min || $start_utilization > $utilization_max} {
+    error [format "floorplan: starting utilization %.1f%% lies outside %.0f%% to %.0f%% at the frozen outline" \
+        [expr {100 * $start_utilization}] [expr {100 * $utilization_min}] [expr {100 * $utilization_max}]]
+}
 
 initialize_floorplan \
     -die_area  [list 0 0 $die_width $die_height] \

@@ -190,9 +190,17 @@ foreach entry $chains {
         }
     }
 
-    # The scan output leaves its tie and follows the tail
+    # The scan output leaves its tie and follows the tail. Synthesis named
+    # the tie-low net after scan_out[0], and the queue macros' spare write
+    # data stay on it, so it takes a name of its own: a netlist writer would
+    # otherwise join it to the port again.
+    set tie [$scan_out getNet]
     $scan_out disconnect
     $scan_out connect $previous
+    if {$tie ne "NULL" && [$tie getName] eq [$scan_out getName]} {
+        $tie rename "[regsub -all {[^A-Za-z0-9_]+} [$tie getName] _]tie"
+        puts "scan_stitch: tie-low net [$scan_out getName] renamed [$tie getName]"
+    }
 
     puts $report [format "%-6d %-9s %7d  %s ... %s" $index $clock [llength $flops] \
         [[lindex $flops 0] getName] [[lindex $flops end] getName]]

@@ -127,3 +127,19 @@ proc set_layer_parasitics {} {
     source $platform_dir/setRC.tcl
 }
 
+
+# A Verilog writer joins a net that carries a port's name to that port, so
+# such a net must be the port's own before a netlist is written
+proc check_port_net_names {} {
+    set block [ord::get_db_block]
+    set wrong {}
+    foreach bterm [$block getBTerms] {
+        set net [$block findNet [$bterm getName]]
+        if {$net ne "NULL" && [$bterm getNet] ne $net} {
+            lappend wrong "net [$bterm getName] (port on [[$bterm getNet] getName])"
+        }
+    }
+    if {[llength $wrong] > 0} {
+        error "[llength $wrong] nets carry a port's name without reaching the port: [join $wrong {, }]"
+    }
+}
