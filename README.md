@@ -10,11 +10,17 @@ SRAM macros and an AHB-Lite register file on a 250 MHz fabric clock.
 
 ![Placed layout of ohp, coloured by unit](doc/images/ohp_place.png)
 
-The picture shows run place-03: the eight row-buffer macros as four facing
-pairs in two columns, the two queue macros between them at the north end, the
-aligner (blue) in the west band, the regenerator (purple) in the east band and
-the register file, crossings and monitor banks (pink, green) in the south
-band. Grey cells are logic that synthesis did not keep under a unit's name.
+The picture shows the placed database of run signoff-03 (`3_place.odb`,
+`make picture`). A register takes its unit from its name, and a logic cell
+takes the unit of most of the registers that its output reaches, or else of
+those that drive it. The eight row-buffer macros stand as four facing pairs
+in two columns, with the two queue macros between them at the north end. The
+aligner (blue) fills the west band. Correction lane 0 (red) is placed in the
+column gap below the queue macros, but lane 1 went to the north half of the
+east band, beside the queue logic (brown) in the north-east corner. The
+regenerator (purple) holds the middle of the east band, and the register
+files and monitor counters (pink, cyan, green) fill the south band. Clock
+muxes and gates are dark grey, and tap cells are not drawn.
 
 ## Status
 
@@ -52,7 +58,7 @@ below.
 | Hold buffers | under 8% of cell area | 6.43% (5,679 buffers) | signoff-03 |
 | Clock slew | 60 ps | 48.8 ps at TT | signoff-03 |
 | Static IR drop | 3% a rail | 1.26% VDD, 1.19% VSS, macros from their typical view (estimate) | signoff-03 |
-| Power | macros 32 mW (specification, section 11) | 81.3 mW in all at TT on the workload; macros 64.0 mW from their typical Liberty (estimate, over budget) | signoff-03 |
+| Power | IR drop at the workload's power plus 3.5 mW a 256x64 macro and 2 mW a 256x32 macro (specification, section 11) | 81.3 mW at TT with that addition, IR drop 1.26% VDD and 1.19% VSS. Macros 64.0 mW, of which 32.0 mW from their typical Liberty (estimate) | signoff-03 |
 | Router DRC, antennas, opens | none | 0, 0, 0 | signoff-03 |
 | DRC, LVS of the GDS | clean | DRC 0 on 48 of 238 windows; LVS 0 opens of 42,759 nets, 0 shorts | signoff-03 |
 | Equivalence, RTL comparison | proved | equiv 6 of 6; rtl 6 of 6 | signoff-03 |
@@ -64,8 +70,9 @@ below.
 Open:
 
 * The macros have a typical view only, so their paths, power and IR drop
-  are estimates, and their 64.0 mW is twice the budget of the
-  specification, section 11.
+  are estimates. Their 64.0 mW in the power figure is 32.0 mW from that
+  view plus the 32 mW that the specification, section 11, adds for the
+  IR-drop analysis.
 * The capture mode (scan_en low on scan_clk) has no SDC and is not timed.
 * Two mutants survive (runs/bench-01.rst).
 * Shift-mode hold at FF passes by 1.8 ps, with three endpoints from input
