@@ -11,7 +11,9 @@ counting for one port of a 400G multirate OTN regenerator, in ASAP7 at
   scan, budgets, verification and sizing.
 * Dietikon-OHP Interface: ports, protocols, register map and the outcome
   wherever requests meet.
-* Dietikon-OHP Integration Notes: clocks, resets, neighbours, pin sides,
-  scan, power and hand-off views.
-* Dietikon-OHP Design Review: findings of the plan review, their fixes and
-  the runs that cover them.
+* Dietikon-OHP Integration Notes: insertion delay and clock balancing, port
+  budgets, pins, power and IR drop, modes, scan chains, resets, neighbour
+  contracts, views and deliverables.
+* Dietikon-OHP Design Review: findings of the plan review and of the runs,
+  their fixes, the bench or flow run that covers each, and the surviving
+  mutants.

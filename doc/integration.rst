@@ -2,165 +2,412 @@
 Dietikon-OHP Integration Notes
 ==============================
 
-1 Clocks
+1 Block
+=======
+
+``ohp`` is one flat hard block in ASAP7, 169.83 x 131.76 um, with its signal
+pins on all four edges and its supply pins on M7. It runs its data path on
+``core_clk`` at 1.125 GHz, its AHB-Lite register file on ``hclk`` at
+250 MHz, and both domains on ``scan_clk`` in test. The gearbox feeds it from
+the west, the RS(255,239) decoder sits to the north, the RS encoder to the
+east, and the companion, the fabric, the clocks and the tester reach it from
+the south.
+
+Each figure below names the run that produced it. The figures of run
+signoff-03 come from its sign-off report, its own checks and the views that
+``make views`` wrote in that run.
+
+2 Clocks
 ========
 
-The block takes three clocks and generates none.
+2.1 Clocks and insertion delay
+------------------------------
 
-============  =========  =============================================
-Clock         Frequency  Source and use
-============  =========  =============================================
-``core_clk``  1.125 GHz  chip PLL, shared with the gearbox, decoder,
-                         encoder and companion
-``hclk``      250 MHz    fabric clock, asynchronous to core_clk
-``scan_clk``  100 MHz    tester, scan shift of both domains
-============  =========  =============================================
+The block takes three clocks and generates none. The mean arrival of each
+clock at the block's registers, measured from the clock pin with extracted
+parasitics, is given below (run signoff-03).
 
-The core_clk insertion delay inside the block is at most 350 ps, scheduled
-offsets included, and the block's timing model reports it. The chip clock
-tree must bring core_clk to the registers of the gearbox, decoder, encoder
-and companion at the block's mean insertion delay, because the port budgets
-of the Dietikon-OHP Interface, section 1 are counted from that arrival.
+============  =========  ===========  =========  =========  =========
+Clock         Frequency  Mode         SS         TT         FF
+============  =========  ===========  =========  =========  =========
+``core_clk``  1.125 GHz  functional   261.6 ps   201.4 ps   168.5 ps
+``hclk``      250 MHz    functional   235.7 ps   181.0 ps   150.8 ps
+``scan_clk``  100 MHz    shift        309.0 ps   233.1 ps   191.6 ps
+============  =========  ===========  =========  =========  =========
 
-2 Resets
-========
+The spread of the arrivals at SS is given below (run signoff-03). The macros
+of the skew schedule take their clock 50 ps early on purpose, so they fall
+outside the spread of the flops.
 
-Both resets are active low and need their clock running.
+============  ==========================  ============  =============
+Clock         Registers                   Earliest      Latest
+============  ==========================  ============  =============
+``core_clk``  6,632 flops without offset  260.0 ps      302.8 ps
+``hclk``      1,936 flops                 244.0 ps      266.3 ps
+============  ==========================  ============  =============
 
-* ``core_rst_n`` may be asserted and released at any time, and must stay low
-  for the minimum given in the Dietikon-OHP Specification, section 8.5.
-* ``hresetn`` must be asserted and released on an hclk edge within the
-  AHB-Lite input budget, as AMBA does, and must stay low for the minimum in
-  the same section.
+The core_clk insertion delay is at most 350 ps, scheduled offsets included.
+The Liberty views carry each clock's insertion delay at their corner as
+``min_clock_tree_path`` and ``max_clock_tree_path``.
 
-At power-up both resets are asserted with both clocks running and can be
-released in either order. Each can also be applied alone. After a core reset
-the block copies the fabric's shadow registers by itself. After a fabric
-reset the shadow registers hold their reset values while the core keeps its
-configuration, so software must rewrite them and commit. What the ports do
-during each reset is given in the Interface, section 7.
+2.2 Balancing
+-------------
 
-3 Neighbours
-============
+Every port budget of section 3 is counted from the block's mean arrival of
+the port's clock. The chip clock tree must therefore bring each clock to the
+registers on the other side of the boundary at the block's mean arrival of
+that clock, at every corner. Those registers are listed below.
 
-Each neighbour must keep the contract of the Interface:
+============  ===================================================================
+Clock         Registers to balance against the block's mean arrival
+============  ===================================================================
+``core_clk``  gearbox output, decoder and encoder interface, companion sideband
+``hclk``      the AHB-Lite master and fabric multiplexer that drive the block
+``scan_clk``  the tester's scan ports and the neighbours' scan flops, which shift
+              and capture on ``scan_clk`` as well
+============  ===================================================================
 
-* Gearbox (section 2): one word a cycle at most, any bit offset, and
-  ``rx_valid`` kept at the nominal line rate during loss of signal.
-* Decoder (sections 3.1 to 3.3): corrections in ascending word order, one a
-  cycle at most, at most 64 a half, and the last correction and done of a row
-  within the deadline at the pins, each with the tag of its row. The 580 ps
-  budgets give the decoder's syndrome and error-value stages 65% of the
-  cycle at the boundary.
-* Encoder (section 4): a word taken in every valid cycle, parity into words
-  239 to 254, scrambling, and words with ``tx_ais`` high sent unchanged.
-* Companion (section 5): BEI, BIAE and BDI from the other direction, with
-  ``cmp_valid_in``, and the block's values in return once a frame.
-* Fabric (section 6): AHB-Lite with wait states on COMMIT and SNAPSHOT, and
-  an ERROR response when the core is in reset.
+A difference between the chip's arrival and the block's mean comes out of
+the budget of the port on one side and adds to it on the other. The block's
+own port registers lie within 22.1 ps of its mean core_clk arrival at FF
+(run signoff-03). ``hclk`` and ``scan_clk`` are asynchronous to
+``core_clk``, and the chip needs no phase relation between them.
 
-The block drops and counts a decoder's errors as the Interface, section 3.4
-lists, and keeps running.
+3 Port budgets
+==============
 
-4 Pin sides
-===========
+3.1 Budgets by edge
+-------------------
 
-Each interface sits on the edge that faces its neighbour, with its pins in
-the order of its bus, lowest bit first. The counts below add up to 568
-signal pins.
+A budget is the delay outside the block, from the mean clock arrival to the
+pin for an input and from the pin to the capture at the neighbour for an
+output. The minimum external delay is 0 on every port, so hold is checked
+against a neighbour that changes its output at the clock edge. The budgets
+of the functional mode are listed below by edge.
 
-=====  =====  ============================================================  ====
-Edge   Layer  Interfaces                                                    Pins
-=====  =====  ============================================================  ====
-West   M4     gearbox ingress (``rx_*``)                                     129
-North  M5     decoder raw row (``dec_raw_*``) and corrections                183
-              (``dec_corr_*``)
-East   M4     encoder egress (``tx_*``)                                      132
-South  M5     companion (``cmp_*``, 14), AHB-Lite and ``irq`` (88), clocks   124
-              and ``core_rst_n`` (4), scan (18)
-=====  =====  ============================================================  ====
+=====  ======================  ========  ============  ============  =============
+Edge   Interface               Clock     Input         Output        Left in block
+=====  ======================  ========  ============  ============  =============
+West   gearbox ingress         core_clk  360 ps                      504 ps
+North  decoder raw row         core_clk                580 ps        284 ps
+North  decoder corrections     core_clk  580 ps                      284 ps
+East   encoder egress          core_clk                400 ps        464 ps
+South  companion               core_clk  450 ps        450 ps        414 ps
+South  AHB-Lite and ``irq``    hclk      2.0 ns        2.0 ns        1,880 ps
+South  scan, chains 0 to 6     core_clk  100 ps        100 ps        nominal
+South  scan, chain 7           hclk      100 ps        100 ps        nominal
+South  ``core_rst_n``          none      asynchronous                888.9 ps
+=====  ======================  ========  ============  ============  =============
 
-On the north edge the raw row leaves above the aligner and the west
-row-buffer pairs, and the corrections enter above the queue macros. On the
-south edge AHB-Lite takes the west half, the clocks and ``core_rst_n`` take
-the middle 4 um, and scan and the companion take the east half.
+The share left in the block is the period less the budget and the setup
+uncertainty (25 ps on core_clk, 120 ps on hclk). The ports of each
+interface are listed in section 4.1. The scan ports carry no data in the
+functional mode, and their 100 ps only keeps them timed. ``core_rst_n`` is
+bounded to one core_clk period from the pin to its synchronizer.
+``scan_mode`` and ``scan_en`` are static and have no budget. ``hresetn``
+also enters the core through a synchronizer, and that path is bounded to
+2,888.9 ps.
 
-5 Scan
+In the shift and capture modes every functional and scan port has a budget
+of 2.0 ns each way against ``scan_clk``, a fifth of its period.
+
+3.2 Drive and load
+------------------
+
+The budgets hold for the electrical conditions below, which the SDC sets on
+every port.
+
+==========  ===========================================================
+Port        Assumed
+==========  ===========================================================
+Inputs      driven by a ``BUFx4_ASAP7_75t_L``, clocks included
+Outputs     5 fF of load, an input pin and about 20 um of wire
+==========  ===========================================================
+
+A neighbour that drives more weakly or loads more heavily must take the
+difference out of its own share of the budget. The timing views are written
+without the driving cell, so the chip's own driver is timed into them.
+
+4 Pins
 ======
 
-The block is full scan with eight chains, seven on core_clk (``scan_in[0]``
-to ``scan_in[6]``) and one on hclk (``scan_in[7]``), each ending on the
-``scan_out`` bit of the same number. The modes are set by two static pins.
+4.1 Sides and layers
+--------------------
 
-==========  ==============  ============  =======================================
-Mode        ``scan_mode``   ``scan_en``   Clocks
-==========  ==============  ============  =======================================
-Functional  0               0             ``core_clk`` and ``hclk``
-Shift       1               1             ``scan_clk`` for both domains, every
-                                          clock gate open
-Capture     1               0             ``scan_clk`` for both domains
-==========  ==============  ============  =======================================
+Each interface sits on the edge that faces its neighbour, with its pins in
+bus order, lowest bit first. The pins are 0.24 x 0.024 um on M4 at the
+west and east edges and 0.024 x 0.24 um on M5 at the north and south edges,
+on the 0.048 um track grid. The 568 signal pins are placed as listed below,
+with coordinates from the die's lower left corner (LEF of run signoff-03).
 
-Only the functional and shift modes are timed, with the port budgets of the
-Interface, section 1. Capture runs both domains on ``scan_clk`` and the paths
-between the domains are not timed in it, so the pattern generator must mask
-the first flops of the synchronizers. The chain lengths are given in the
-Specification, section 12, and the chain order is that of the stitched
-netlist.
+=====  =====  ==============================================  ====  ========================
+Edge   Layer  Interfaces                                      Pins  Span (um)
+=====  =====  ==============================================  ====  ========================
+West   M4     ``rx_data[0]`` to ``[127]``, ``rx_valid``        129  y 2.65 to 129.08
+North  M5     raw row (``dec_raw_*``)                          141  x 2.41 to 74.94
+North  M5     corrections (``dec_corr_*``)                      42  x 75.52 to 97.88
+East   M4     ``tx_data[0]`` to ``[127]``, ``tx_valid``,       132  y 2.65 to 129.13
+              ``tx_sor``, ``tx_sof``, ``tx_ais``
+South  M5     AHB-Lite and ``irq``                              88  x 2.60 to 82.48
+South  M5     ``core_rst_n``, ``hclk``, ``core_clk``,            4  x 83.44 to 86.41
+              ``scan_clk``
+South  M5     scan                                              18  x 88.19 to 131.10
+South  M5     companion                                         14  x 133.60 to 166.43
+=====  =====  ==============================================  ====  ========================
 
-6 Power
+The raw row leaves above the aligner and the west row-buffer pairs, and the
+corrections enter above the queue macros. The clocks enter at the middle of
+the south edge. The west, east and south pins are placed from the core
+outline, which is fixed. The split of the north edge between the raw row and
+the corrections follows the queue macros, whose position the floorplan still
+derives from the synthesized area of the units.
+
+4.2 Routing over the block
+--------------------------
+
+The block routes signals on M2 to M7 and leaves M8 and M9 to the chip. The
+chip may route over the block on M8 and M9 only.
+
+5 Power
 =======
 
-VDD and VSS are the block's M7 straps, where the chip grid on M8 and M9
-lands. The block routes signals on M1 to M7 only, so the chip may route over
-it on M8 and above. The macros take the same supply. The block's static drop
-is at most 21 mV (3% of 0.7 V) measured from its M7 pins, and the drop of the
-chip grid adds to it, so the chip must budget its own share.
+5.1 Supply pins and grid
+------------------------
 
-7 Views
+VDD and VSS are the block's only supply nets, and the macros use the same
+supply. The grid is listed below.
+
+=======  ==========  ==========  ========  ====================================
+Layer    Direction   Width (um)  Pitch     Use
+=======  ==========  ==========  ========  ====================================
+M1, M2   along rows  0.018       row       followpins on every cell row
+M5       vertical    0.120       5.40 um   straps, joined to the macros' M4
+                                           rails
+M6       horizontal  0.288       5.40 um   straps
+M7       vertical    0.544       10.80 um  straps and supply pins
+=======  ==========  ==========  ========  ====================================
+
+The supply pins are 16 VDD and 16 VSS straps on M7, each 0.544 um wide and
+running from y 2.15 to 129.61 um. A VDD strap and its VSS neighbour stand
+1.18 um apart, centre to centre, and each pair repeats every 10.80 um from
+x 4.16 um. The chip grid on M8 and M9 must land on every one of them.
+
+5.2 IR drop
+-----------
+
+The block's share of the static drop is 3% of 0.7 V, 21 mV on each rail,
+measured from its M7 pins. The drop of the chip grid above M7 adds to it and
+is the chip's to budget. Run signoff-03 gave the figures below from the
+power of the workload run.
+
+========  ===========  =======
+Rail      Worst drop   Share
+========  ===========  =======
+VDD       8.84 mV      1.26%
+VSS       8.34 mV      1.19%
+========  ===========  =======
+
+The power of that run was 81.3 mW, of which the macros drew 64.0 mW. Both
+figures rest on the macros' typical Liberty, so they and the drop are
+estimates.
+
+6 Modes
 =======
+
+The modes are set by two static pins, which the chip must hold at the
+values below.
+
+==========  =============  ===========  =========================  ====================  ===================
+Mode        ``scan_mode``  ``scan_en``  Clock in both trees        Clock gates           Constraints
+==========  =============  ===========  =========================  ====================  ===================
+Functional  0              0            ``core_clk``, ``hclk``     follow their enables  ``ohp_func.sdc``
+Shift       1              1            ``scan_clk``               held open             ``ohp_shift.sdc``
+Capture     1              0            ``scan_clk``               follow their enables  ``ohp_capture.sdc``
+==========  =============  ===========  =========================  ====================  ===================
+
+In the functional mode ``core_clk`` and ``hclk`` are asynchronous, and
+every path between them is a crossing bounded to 500 ps without a hold
+check. In the shift and capture modes one clock drives both trees, so those
+paths are ordinary paths of ``scan_clk`` and are timed for setup and hold.
+The flops take their scan input in shift and their D input in capture.
+
+Run signoff-03 timed the functional and shift modes at SS, TT and FF. The
+capture constraints came after that run and have no figures yet.
+
+7 Scan chains
+=============
+
+The block is full scan with 8,568 scan flops (``SDFHx1``) on eight chains,
+stitched by location. Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``,
+and no chain crosses between the two clock domains. The chain lengths are
+listed below (run signoff-03).
+
+=========  ============  ======
+Chain      Domain        Flops
+=========  ============  ======
+0          ``core_clk``  947
+1          ``core_clk``  947
+2          ``core_clk``  948
+3          ``core_clk``  947
+4          ``core_clk``  948
+5          ``core_clk``  947
+6          ``core_clk``  948
+7          ``hclk``      1,936
+=========  ============  ======
+
+The chain order is that of the hand-off netlist. Every chain shifted a
+pseudo-random pattern without error in the scan shift simulation of run
+signoff-03.
+
+8 Resets
+========
+
+Both resets are active low and need their clock running. Their minimum
+lengths are listed below.
+
+==============  ===========================================  ======================
+Reset           Timing at the pin                            Minimum low time
+==============  ===========================================  ======================
+``core_rst_n``  asynchronous, synchronized by three flops    32 core_clk cycles
+                on core_clk                                  (28.4 ns)
+``hresetn``     synchronous to hclk, asserted and released   4 hclk cycles (16 ns)
+                on an hclk edge within the AHB-Lite budget
+==============  ===========================================  ======================
+
+At power-up both resets are asserted with both clocks running, and they can
+be released in either order. Each can also be applied alone. After a core
+reset the block copies the fabric's shadow registers by itself. After a
+fabric reset the shadow registers hold their reset values while the core
+keeps its configuration, so software must rewrite them and commit. The
+ports during each reset are given in the Dietikon-OHP Interface, section 7.
+
+9 Neighbour contracts
+=====================
+
+9.1 Decoder
+-----------
+
+The block streams each aligned row on ``dec_raw_*``, and ``dec_raw_valid``
+repeats ``rx_valid`` 9 cycles later. The decoder must keep the rules below,
+stated at the block's pins (Dietikon-OHP Interface, section 3.3).
+
+* A row's corrections come in ascending word order, at most one a cycle and
+  at most 64 for each half of the row (``dec_corr_byte[3]``).
+* The last correction of a row and its done arrive within 248 valid words,
+  counted on ``dec_raw_valid``, after the row's last word (column 254) left
+  ``dec_raw_data``.
+* Every correction and done carries the tag that its row had on
+  ``dec_raw_tag``, and each row gets exactly one done.
+
+The 580 ps budgets give the decoder's syndrome and error-value stages 65% of
+the cycle at the boundary. A decoder that breaks a rule does not stop the
+block. Its corrections are dropped or left unapplied and counted as decoder
+faults, as the Interface, section 3.4 lists.
+
+9.2 Encoder
+-----------
+
+``tx_valid`` repeats ``rx_valid`` 12 cycles later, and the block has no
+back-pressure. The encoder must take a word in every valid cycle, compute
+the RS(255,239) parity into words 239 to 254 (sent as zeros), scramble the
+frame, and send every word with ``tx_ais`` high unchanged, without parity
+and without scrambling.
+
+9.3 Other neighbours
+--------------------
+
+The gearbox delivers at most one word a cycle at any bit offset and keeps
+``rx_valid`` at the nominal line rate during loss of signal. The companion
+sends BEI, BIAE and BDI from the other direction with ``cmp_valid_in`` and
+takes the block's values once a frame with ``cmp_valid_out``. The fabric
+must accept wait states on COMMIT and SNAPSHOT and an ERROR response while
+the core is in reset.
+
+10 Views
+========
+
+10.1 Corners and contents
+-------------------------
 
 ``make views`` builds the hand-off views from the layout that the ECO stage
-leaves (``7_eco``), each corner's timing view in an OpenROAD session of its
-own, since with several corners loaded a view takes the slow corner's
-clock-to-output.
+leaves (``7_eco``). Each corner's timing view is written in an OpenROAD
+session of its own, since with several corners loaded a view takes the slow
+corner's clock-to-output. The corners of the timing views are listed below.
 
-===========  ================================================================
-View         Contents
-===========  ================================================================
-GDS          layout of the block on the ASAP7 layers. The kit has no layout
-             for the fakeram macros, so they appear as named references only
-LEF          abstract with the outline, pins, M1 to M7 obstructions and the
-             M7 supply straps
-Liberty      timing models at SS, TT and FF in the functional mode, written
-             from an SDC without ``set_driving_cell``; estimates where a path
-             touches a macro, because the macros have a typical view only
-Netlist      Verilog of the routed block with scan chains and clock tree
-SPEF         parasitics of the routed block; the kit has one set of
-             extraction rules, so the corners share one extraction
-SDC          constraints of the functional mode and of the shift mode
-===========  ================================================================
+======  ======  ============  ================
+Corner  Supply  Temperature   Liberty view
+======  ======  ============  ================
+SS      0.63 V  100 C         ``ohp_slow.lib``
+TT      0.70 V  25 C          ``ohp_typical.lib``
+FF      0.77 V  0 C           ``ohp_fast.lib``
+======  ======  ============  ================
+
+The timing views model the functional mode. The kit has one set of
+extraction rules, so the three corners share one SPEF.
+
+10.2 Estimates
+--------------
+
+The two macros of the kit have a Liberty view at the typical corner only.
+Timing applies a 10% derate to that view at every corner, late and early.
+Every path that starts or ends at a macro is therefore an estimate, and so
+are the power and IR-drop figures that include the macros. The kit has no
+layout for the macros, so the GDS holds them as named references, and the
+chip must merge the macros' own layout before its checks.
+
+10.3 Port timing in the SDC
+---------------------------
 
 The SDC files place each port budget at the block's mean clock arrival
 through ``at_mean_arrival``, which they take from the ``signoff`` command's
-helper ``/opt/signoff/sdc.tcl``. A chip flow without that helper must put
-the clock latency that the timing views give in place of those lines.
+helper ``/opt/signoff/sdc.tcl``. A chip flow without that helper must put the
+mean arrivals of section 2.1 in place of those lines.
 
-8 Integrator's tasks
-====================
+11 Deliverables
+===============
+
+``make views`` collects the hand-off set into ``build/ohp/views``. The set is
+listed below.
+
+=====================  ============================================================
+Deliverable            Contents
+=====================  ============================================================
+GDS                    layout of the block on the ASAP7 layers, macros as
+                       references
+Netlist                Verilog of the routed block with scan chains and clock
+                       trees, physical-only cells left out
+SDC                    ``ohp_func.sdc``, ``ohp_shift.sdc`` and ``ohp_capture.sdc``,
+                       with ``ohp_common.sdc`` that each one reads
+LEF                    abstract with the outline, pins, M1 to M7 obstructions and
+                       the M7 supply straps
+Liberty                timing views at SS, TT and FF (section 10.1)
+SPEF                   parasitics of the routed block
+Skew schedule          the offsets of the schedule as realized in the routed clock
+                       tree, each against its target
+Summary                the block's sign-off figures
+Manifest               the files of the set, generated by the release run
+=====================  ============================================================
+
+The release run will give the run and the commit that the set comes from,
+and a manifest is generated there. Until then the figures of these notes are
+those of run signoff-03.
+
+12 Integrator's tasks
+=====================
 
 The integrator must:
 
 #. Place the block with each edge toward its neighbour (section 4) and the
    decoder and encoder within reach of their 580 ps and 400 ps budgets, with
-   no more output load than the Interface, section 1 assumes.
-#. Balance the core_clk arrival at the neighbours to the block's mean
-   insertion delay (section 1).
-#. Drive ``scan_mode`` and ``scan_en`` low in the functional mode.
+   no more output load than section 3.2 assumes.
+#. Balance the arrival of each clock at the neighbours' registers to the
+   block's mean insertion delay at every corner (section 2.2).
+#. Hold ``scan_mode`` and ``scan_en`` low in the functional mode.
 #. Hold each reset for its minimum length with its clock running, and release
    ``hresetn`` on an hclk edge.
 #. Keep ``rx_valid`` at the nominal line rate during loss of signal.
-#. Land the chip grid on the M7 straps over the whole block and keep the
-   chip's share of the IR drop apart from the block's 21 mV.
+#. Land the chip grid on every M7 strap and keep the chip's share of the IR
+   drop apart from the block's 21 mV.
+#. Merge the macros' layout into the GDS before the chip's DRC and LVS.
 #. Commit the configuration after a fabric reset, and treat an ERROR on
    COMMIT or SNAPSHOT as a core reset in progress.

@@ -7,9 +7,10 @@ Dietikon-OHP Interface
 
 Every port of ``ohp`` is listed below by interface. A budget is the external
 delay of the port against its clock in the functional mode. In the shift
-mode every functional port has a budget of 2.0 ns against ``scan_clk``,
-because the neighbours shift on ``scan_clk`` too. The budgets that remain
-inside the block are derived in the Dietikon-OHP Specification, section 13.
+and capture modes every functional port has a budget of 2.0 ns against
+``scan_clk``, because the neighbours shift and capture on ``scan_clk`` too.
+The budgets that remain inside the block are derived in the Dietikon-OHP
+Specification, section 13.
 
 Every input is timed as driven by a ``BUFx4_ASAP7_75t_L``, and every output
 with a load of 5 fF, which is the neighbour's input pin and about 20 um of
@@ -25,7 +26,7 @@ Port            Dir  Width  Clock           Budget      Meaning
 ==============  ===  =====  ==============  ==========  ==============================================
 ``core_clk``    in   1                                  1.125 GHz from the chip PLL
 ``hclk``        in   1                                  250 MHz fabric clock, asynchronous to core_clk
-``scan_clk``    in   1                                  100 MHz, scan shift only
+``scan_clk``    in   1                                  100 MHz, scan shift and capture
 ``core_rst_n``  in   1      none            async       core reset, active low
 ``scan_mode``   in   1                      static      selects ``scan_clk`` for both domains
 ``scan_en``     in   1                      static      shifts the chains and opens every clock gate
@@ -33,9 +34,18 @@ Port            Dir  Width  Clock           Budget      Meaning
 ``scan_out``    out  8      core_clk, hclk  out 100 ps  chain outputs, tied low in the RTL
 ==============  ===  =====  ==============  ==========  ==============================================
 
-``scan_mode`` and ``scan_en`` are held low in the functional mode and high
-during shift. In the functional mode each scan port is timed against the
-clock of its chain. In the shift mode every scan port has a budget of 2.0 ns
+The two static pins set the mode as listed below.
+
+==========  =============  ===========
+Mode        ``scan_mode``  ``scan_en``
+==========  =============  ===========
+Functional  0              0
+Shift       1              1
+Capture     1              0
+==========  =============  ===========
+
+In the functional mode each scan port is timed against the clock of its
+chain. In the shift and capture modes every scan port has a budget of 2.0 ns
 against ``scan_clk``, a fifth of its period.
 
 1.2 Gearbox ingress

@@ -20,10 +20,10 @@ one word per cycle and has no back-pressure. OTU4 fills 78% of the cycles and
 OTU1 about 2%.
 
 The block is one flat level, ``ohp``, built in ASAP7 at 1.125 GHz. It contains
-ten SRAM macros and about 35,000 standard cells as placed (section 15). The
-fabric reaches the
-registers over AHB-Lite on a separate 250 MHz clock. The ports, registers and
-protocols are specified in the Dietikon-OHP Interface.
+ten SRAM macros and about 35,000 standard cells from synthesis (section 15).
+The fabric reaches the registers over AHB-Lite on a separate 250 MHz clock.
+The ports, registers and protocols are specified in the Dietikon-OHP
+Interface.
 
 2 Frame format and data path
 ============================
@@ -499,7 +499,7 @@ Clock         Frequency  Source        Drives
 ``core_clk``  1.125 GHz  chip PLL      data path, core registers, shared with the gearbox, decoder,
                                        encoder and companion
 ``hclk``      250 MHz    fabric        AHB-Lite slave and shadow registers, asynchronous to core_clk
-``scan_clk``  100 MHz    tester        both domains in scan shift only
+``scan_clk``  100 MHz    tester        both domains in scan shift and capture
 ============  =========  ============  =============================================================
 
 Two ``ohp_clock_mux`` at the top select ``scan_clk`` in place of
@@ -512,7 +512,20 @@ flops at the same edge as the others.
 
 The core_clk insertion delay is at most 350 ps, scheduled offsets included,
 because the decoder and encoder share the clock across their edges. Skew
-among flops without a scheduled offset is at most 80 ps.
+among flops without a scheduled offset is at most 80 ps. The routed trees of
+run signoff-03 give the figures below at SS with extracted parasitics.
+
+============  ====================  ==========  ==========
+Clock         Insertion delay       Skew        Limit
+============  ====================  ==========  ==========
+``core_clk``  302.8 ps, offsets in  42.8 ps     350, 80 ps
+``hclk``      266.3 ps              22.4 ps     80 ps
+============  ====================  ==========  ==========
+
+The mean core_clk arrival at the registers is 261.6 ps at SS, 201.4 ps at TT
+and 168.5 ps at FF (run signoff-03). The port budgets of section 13 count
+from it, and the chip balances the neighbours' clock to it (Dietikon-OHP
+Integration Notes, section 2).
 
 7.2 Skew schedule
 -----------------
@@ -542,7 +555,38 @@ insertion delay and hold at FF.
 
 Registers on port paths take no offset. Every offset is realized in the
 routed tree within 15 ps at SS, and the hold that it costs at FF is repaired
-within the hold-buffer budget of section 13.
+within the hold-buffer budget of section 13. The realized offsets of run
+signoff-03 are listed below.
+
+=================  ========  ==========  ==================
+Group              Pins      Offset      Worst error at SS
+=================  ========  ==========  ==================
+``rowbuf_read``    8         -50 ps      +12.7 ps
+``queue_read``     2         -50 ps      -5.9 ps
+=================  ========  ==========  ==================
+
+7.3 Modes
+---------
+
+The block has three modes. The static pins ``scan_mode`` and ``scan_en``
+select them as listed below.
+
+==========  =============  ===========  ===========================  ======================
+Mode        ``scan_mode``  ``scan_en``  Clock of both trees          Clock gates
+==========  =============  ===========  ===========================  ======================
+func        0              0            ``core_clk`` and ``hclk``    follow their enables
+shift       1              1            ``scan_clk``                 held open
+capture     1              0            ``scan_clk``                 follow their enables
+==========  =============  ===========  ===========================  ======================
+
+In func the two clocks are asynchronous, and the paths between them are the
+crossings of section 9. In shift and capture ``scan_clk`` drives both trees,
+so the same paths are ordinary paths of one clock and are timed for setup
+and hold. Every functional and scan port then has a budget of 2.0 ns each way
+against ``scan_clk``. Each mode has its own SDC (``constraints/ohp_func.sdc``,
+``ohp_shift.sdc`` and ``ohp_capture.sdc``). Run signoff-03 timed func and
+shift. The capture constraints were written after it and have not been run
+yet.
 
 8 Resets
 ========
@@ -736,29 +780,35 @@ the bus are given in the Interface, sections 6.2 and 8.
 
 The core is a rectangle near 1.3:1, wider than tall, at 54% starting
 utilization. Utilization is counted as the synthesized standard-cell area,
-taps aside, plus the macro area over the core area. The floorplan script
-derives the outline from each synthesized netlist, and the figures below are
-those of run place-01.
+taps aside, plus the macro area over the core area. The outline is derived
+below from the netlist of run signoff-03 and is now fixed at these figures.
 
 ================================  ==========================  ============
 Item                              Arithmetic                  Value
 ================================  ==========================  ============
 Row-buffer macros                 8 x 16.72 x 42.0            5,617.9 um2
 Queue macros                      2 x 8.36 x 42.0             702.2 um2
-Standard cells                    first synthesis             4,960 um2
-Cells and macros                  4,960 + 6,320               11,280 um2
-Core area at 54%                  11,280 / 0.54               20,889 um2
-Width at 1.3:1                    sqrt(1.3 x 20,889)          164.8 um
-Height                            20,889 / 164.8              126.8 um
-Core on the site and row grid     164.81 x 126.63             20,870 um2
-Utilization at floorplan          11,280 / 20,870             54.0%
-Die, 2.16 um margin on each side  169.13 x 130.95             aspect 1.29
-Utilization placed                placed cells, taps aside    56.9%
+Standard cells                    synthesis, run signoff-03   5,060.1 um2
+Cells and macros                  5,060.1 + 6,320.2           11,380.3 um2
+Core area at 54%                  11,380.3 / 0.54             21,074.6 um2
+Width at 1.3:1                    sqrt(1.3 x 21,074.6)        165.52 um
+Height                            21,074.6 / 165.51           127.33 um
+Core on the site and row grid     3,065 sites x 472 rows      165.51 x 127.44 um
+Core area                         165.51 x 127.44             21,092.6 um2
+Utilization at floorplan          11,380.3 / 21,092.6         54.0%
+Die, 2.16 um margin on each side  169.83 x 131.76             aspect 1.289
+Utilization routed                cells and macros, taps in   61.1%
 ================================  ==========================  ============
 
 The width is snapped to the 0.054 um site and the height to the 0.27 um row.
 The margin is a multiple of both the row height and the M4 pitch, so rows
-and macro pins share one grid from the die origin.
+and macro pins share one grid from the die origin. The routed utilization
+is that of run signoff-03, with the clock trees and hold buffers placed.
+
+The floorplan stage takes the outline as fixed. It prints the starting
+utilization of the netlist at that outline and stops when it lies outside
+50% to 56%, so that a resynthesis cannot move the outline or the pins that
+are placed from it.
 
 10.2 Centre
 -----------
@@ -792,24 +842,25 @@ every macro pin lands on a track.
 10.3 Bands
 ----------
 
-The bands take what the centre leaves of the 164.81 x 126.63 um core, less
-one halo on each side of the block. The free width (164.81 - 114.97 - 2 x
-1.08 = 47.68 um) is shared between the west and east bands, and the free
-height (126.63 - 85.08 - 2 x 1.08 = 39.39 um) between the south band and the
+The bands take what the centre leaves of the 165.51 x 127.44 um core, less
+one halo on each side of the block. The free width (165.51 - 114.97 - 2 x
+1.08 = 48.38 um) is shared between the west and east bands, and the free
+height (127.44 - 85.08 - 2 x 1.08 = 40.20 um) between the south band and the
 north strip, in proportion to the synthesized area of the units placed
 there. The monitor checks the corrected stream beside the regenerator and
 keeps its counters and TTI banks in the south, so its area counts half to
-each of those bands.
+each of those bands. The sizes below are those of run signoff-03, after the
+block's origin is snapped to its grid.
 
 ===========  ==========  ====================================================================
 Region       Size (um)   Contents
 ===========  ==========  ====================================================================
-West band    25.9 wide   aligner, input registers at the west edge
-East band    21.8 wide   regenerator, monitor after correction, output registers at the east
+West band    26.0 wide   aligner, input registers at the west edge
+East band    22.4 wide   regenerator, monitor after correction, output registers at the east
                          edge
 South band   35.6 tall   register files, crossings, monitor counters and TTI banks, companion
                          sideband, clock and scan ports
-North strip  3.7 tall    row-buffer and queue logic, raw-row output registers, correction
+North strip  4.6 tall    row-buffer and queue logic, raw-row output registers, correction
                          capture registers
 ===========  ==========  ====================================================================
 
@@ -831,12 +882,27 @@ placement scripts find objects by query.
 VDD and VSS run as M1 and M2 followpins, M5 and M6 straps, and M7 straps that
 are the block's supply pins, where the chip grid on M8 and M9 lands. The M4
 rails of the macros join M5 through macro grids. Signal routing uses M1 to
-M7.
+M7. The straps are listed below.
+
+=======  ==========  ========  ===========
+Layer    Width (um)  Pitch     Offset (um)
+=======  ==========  ========  ===========
+M5       0.120       5.40 um   0.300
+M6       0.288       5.40 um   0.513
+M7       0.544       10.80 um  2.000
+=======  ==========  ========  ===========
 
 The static drop on each rail is at most 3% of 0.7 V, 21 mV, measured from the
-M7 pins at the power of the workload run with 3.5 mW added for each 256x64
-macro and 2 mW for each 256x32 macro, 32 mW for the ten. The drop of the chip
-grid above M7 adds to this and is budgeted at the chip level.
+M7 pins. The analysis takes the power of the workload run and, for the
+macros, 3.5 mW for each 256x64 macro and 2 mW for each 256x32 macro, 32 mW
+for the ten. These macro figures are the power assumed for the static
+IR-drop analysis, not a power budget. The drop of the chip grid above M7
+adds to the block's and is budgeted at the chip level.
+
+Run signoff-03 gave a worst static drop of 8.84 mV (1.26%) on VDD and
+8.34 mV (1.19%) on VSS. Its power at TT on the workload was 81.3 mW, of
+which the macros drew 64.0 mW as their typical Liberty gives it. Both power
+figures and the drop rest on the macros' typical view and are estimates.
 
 12 Scan
 =======
@@ -844,21 +910,30 @@ grid above M7 adds to this and is budgeted at the chip level.
 The design is full scan. A project script replaces each flop with a scan
 flop (``SDFHx1``) of the same threshold voltage, because the flow's
 replacement fails on ASAP7, and eight chains are stitched by location after
-global placement. The chains of run place-01 hold all 8,378 scan flops.
+global placement. The chains of run signoff-03 hold all 8,568 scan flops.
 
 =========  ==========  ==========  ====================================================================
 Chain      Domain      Flops       Ports
 =========  ==========  ==========  ====================================================================
-0 to 6     core_clk    919 or 920  ``scan_in[0]`` to ``scan_in[6]``, ``scan_out[0]`` to ``scan_out[6]``
-7          hclk        1,943       ``scan_in[7]``, ``scan_out[7]``
+0 to 6     core_clk    947 or 948  ``scan_in[0]`` to ``scan_in[6]``, ``scan_out[0]`` to ``scan_out[6]``
+7          hclk        1,936       ``scan_in[7]``, ``scan_out[7]``
 =========  ==========  ==========  ====================================================================
 
 No chain crosses a domain or ends on the first flop of a synchronizer. A
 first flop is one whose D input comes from a port or from a flop of the
 other clock through buffers and inverters only, and whose output feeds one
-register. The design has 15 of them. In shift mode ``scan_mode`` selects
-``scan_clk`` for both domains and ``scan_en`` shifts the chains and opens the
-clock gates. The RTL ties ``scan_out`` low until the chains are stitched.
+register. The design has 15 of them. The RTL ties ``scan_out`` low until the
+chains are stitched.
+
+The three modes of section 7.3 apply as follows:
+
+* In func, ``scan_mode`` and ``scan_en`` are low, and the chains are
+  functional registers on their own clocks.
+* In shift, ``scan_mode`` selects ``scan_clk`` for both domains, and
+  ``scan_en`` shifts the chains and holds every clock gate open.
+* In capture, ``scan_mode`` stays high and ``scan_en`` is low. Both trees
+  run on ``scan_clk``, the flops take their D input, and each clock gate
+  follows its enable.
 
 13 Budgets
 ==========
@@ -914,6 +989,35 @@ Trial global route       monitor counters                     +7 ps
 The row-buffer select is taken from registered state (section 4), at one
 cycle of raw-row and egress latency, and the counter step is registered
 (section 3.2).
+
+The routed layout of run signoff-03 (``7_eco``), with parasitics extracted
+from it and 5% OCV, gives the worst slack below. TNS is 0 in every mode and
+corner. The capture mode was not timed in that run.
+
+=============  ==========  ==========  ==========
+Check          SS          TT          FF
+=============  ==========  ==========  ==========
+func setup     +56.2 ps    +140.0 ps   +173.7 ps
+func hold      +22.7 ps    +13.5 ps    +5.7 ps
+shift setup    +513.7 ps   +609.0 ps   +660.1 ps
+shift hold     +22.7 ps    +12.3 ps    +1.8 ps
+=============  ==========  ==========  ==========
+
+The other budgets of the table above stand as follows in the same run.
+
+=============================  ==================================  ========
+Figure                         signoff-03                          Budget
+=============================  ==================================  ========
+core_clk insertion delay       302.8 ps                            350 ps
+Skew, flops without an offset  42.8 ps (core_clk), 22.4 ps (hclk)  80 ps
+Hold buffers                   6.43% (5,679 buffers)               8%
+SLVT cells                     3.3% (1,424 of 42,617)              35%
+Static IR drop                 8.84 mV VDD, 8.34 mV VSS            21 mV
+=============================  ==================================  ========
+
+The shift-mode hold at FF passes by 1.8 ps, and three endpoints from input
+ports lie under 2 ps. Every figure that rests on a macro path is an estimate
+(section 6).
 
 14 Verification
 ===============
@@ -996,31 +1100,45 @@ POSITIONS   Offset groups                    Acquisition, frames
 32          4                                6
 ==========  ===============================  ===================
 
-The first synthesis and run place-01 give the figures below with
-``POSITIONS`` at 128.
+The synthesis and placement of run signoff-03 give the figures below with
+``POSITIONS`` at 128. The placed counts are those of detailed placement,
+before the clock trees and hold repair.
 
 =====================================  ====================================
 Figure                                 Value
 =====================================  ====================================
-Synthesized cells (Yosys)              35,027
-Synthesized area                       4,960 um2 of standard cells plus
-                                       6,320 um2 of macros
-Placed standard cells, taps aside      34,615
-Placed logic cells                     20,516
-Placed buffers and inverters           5,670
-Placed scan flops (``SDFHx1``)         8,378
+Synthesized cells (Yosys)              35,614
+Synthesized area                       5,060.1 um2 of standard cells plus
+                                       6,320.2 um2 of macros
+Placed standard cells, taps aside      35,089
+Placed logic cells                     20,976
+Placed buffers and inverters           5,494
+Placed scan flops (``SDFHx1``)         8,568
 Placed clock gates                     50
 Placed tie cells                       1
-Placed tap cells                       4,139
+Placed tap cells                       4,154
 Placed macros                          10
 Threshold voltage of placed cells      100% LVT
 =====================================  ====================================
 
+The routed layout of the same run holds the figures below.
+
+=====================================  ====================================
+Figure                                 Value
+=====================================  ====================================
+Cells, buffers and ties included       42,618
+Cells without buffers and ties         33,021
+Hold buffers                           5,679
+Standard-cell area                     6,437.9 um2
+SLVT cells                             1,424 (3.3%)
+=====================================  ====================================
+
 ``POSITIONS`` stays at its maximum of 128, because even at 128 the count
 falls short of the 49,000 standard cells that the requirements name. The
-planned size is therefore corrected to about 35,000 standard cells as
-placed, taps aside, and the design is not padded to reach the larger
-figure.
+planned size is therefore corrected to about 35,000 standard cells from
+synthesis, taps aside, and the design is not padded to reach the larger
+figure. The first synthesis, before the RTL freeze, gave 35,027 cells (run
+place-01).
 
 16 RTL freeze
 =============
