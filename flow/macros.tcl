@@ -90,35 +90,19 @@ puts [format "macros: pair channel %.2f um (%d pins), queue channel %.2f um (%d 
 # Bands around the block
 # ----------------------------------------------------------------------------
 
-# The free width is shared between the west and east bands, and the free
-# height between the south band and the north strip, in proportion to the
-# synthesized area of the units that sit there. The monitor checks the
-# corrected stream beside the regenerator and keeps its counters and TTI
-# banks in the south, so its area counts half to each.
-set unit_area [dict create]
-set units [open $build_dir/reports/1_synth_units.csv]
-gets $units
-while {[gets $units line] >= 0} {
-    lassign [split $line ,] instance module area
-    dict set unit_area $module $area
+# The block's origin is frozen with the outline: the north pins follow the
+# queue macros, and chip integration places them once. At RTL freeze the free
+# width was shared between the west and east bands, and the free height
+# between the south band and the north strip, in proportion to the
+# synthesized area of the units that sit there (specification, section 10.3).
+# The origin lies on the site grid in x and on 2.16 um in y, where rows
+# (0.27) and M4 tracks (0.048) meet, so every pin lands on a track.
+set block_x [expr {541 * $site_width}]
+set block_y [expr {18 * 2.16}]
+if {$block_x - $halo < $core_x0 || $block_x + $block_width + $halo > $core_x0 + $core_width ||
+    $block_y - $halo < $core_y0 || $block_y + $block_height + $halo > $core_y0 + $core_height} {
+    error "macros: the frozen block origin leaves the block outside the core"
 }
-close $units
-
-set monitor_area [dict get $unit_area ohp_section_monitor]
-set west_area    [dict get $unit_area ohp_frame_align]
-set east_area    [expr {[dict get $unit_area ohp_regenerator] + $monitor_area / 2}]
-set south_area   [expr {[dict get $unit_area ohp_ahb_regs] + [dict get $unit_area ohp_core_regs] + $monitor_area / 2}]
-set north_area   [expr {[dict get $unit_area ohp_row_buffer] + [dict get $unit_area ohp_corr_queue]}]
-
-set free_width  [expr {$core_width - $block_width - 2 * $halo}]
-set free_height [expr {$core_height - $block_height - 2 * $halo}]
-set west_width   [expr {$free_width * $west_area / ($west_area + $east_area)}]
-set south_height [expr {$free_height * $south_area / ($south_area + $north_area)}]
-
-# Macro origins on the site grid in x and on 2.16 um in y, where rows
-# (0.27) and M4 tracks (0.048) meet, so every pin lands on a track
-set block_x [snap [expr {$core_x0 + $west_width + $halo}] $site_width]
-set block_y [snap [expr {$core_y0 + $south_height + $halo}] 2.16]
 
 puts [format "macros: block %.2f x %.2f um at (%.2f, %.2f); west %.1f, east %.1f, south %.1f, north %.1f um" \
     $block_width $block_height $block_x $block_y \
