@@ -893,15 +893,16 @@ M7       0.544       10.80 um  2.000
 =======  ==========  ========  ===========
 
 The static drop on each rail is at most 3% of 0.7 V, 21 mV, measured from the
-M7 pins. The analysis takes the power of the workload run and, for the
-macros, 3.5 mW for each 256x64 macro and 2 mW for each 256x32 macro, 32 mW
-for the ten. These macro figures are the power assumed for the static
-IR-drop analysis, not a power budget. The drop of the chip grid above M7
-adds to the block's and is budgeted at the chip level.
+M7 pins. The analysis takes the power of the workload run from the Liberty
+of every cell and macro, and adds 3.5 mW for each 256x64 macro and 2 mW for
+each 256x32 macro, 32 mW for the ten. These macro figures are the power
+assumed for the static IR-drop analysis, not a power budget. The drop of the
+chip grid above M7 adds to the block's and is budgeted at the chip level.
 
 Run signoff-03 gave a worst static drop of 8.84 mV (1.26%) on VDD and
-8.34 mV (1.19%) on VSS. Its power at TT on the workload was 81.3 mW, of
-which the macros drew 64.0 mW as their typical Liberty gives it. Both power
+8.34 mV (1.19%) on VSS at 81.3 mW, the workload's power at TT with the
+assumed macro power added. Of that, the macros' typical Liberty gives
+32.0 mW and the assumption adds 32 mW, 64.0 mW for the ten. Both power
 figures and the drop rest on the macros' typical view and are estimates.
 
 12 Scan
