@@ -13,7 +13,10 @@ if {![dict exists $corner_tag $corner]} {
     error "VIEW_CORNER must be one of [dict keys $corner_tag]"
 }
 set view_dir $build_dir/views
-file mkdir $view_dir
+if {[info exists ::env(VIEW_DIR)]} { set view_dir $::env(VIEW_DIR) }
+set work_dir $build_dir/views_work
+if {[info exists ::env(VIEW_WORK)]} { set work_dir $::env(VIEW_WORK) }
+file mkdir $view_dir $work_dir
 
 foreach lib [corner_libs $corner] {
     read_liberty $lib
@@ -49,8 +52,8 @@ proc copy_without_driver {source target {replace {}}} {
     }
     close $file
 }
-set view_common $build_dir/views_${corner}_common.sdc
-set view_sdc $build_dir/views_${corner}_func.sdc
+set view_common $work_dir/views_${corner}_common.sdc
+set view_sdc $work_dir/views_${corner}_func.sdc
 copy_without_driver constraints/ohp_common.sdc $view_common
 copy_without_driver constraints/ohp_func.sdc $view_sdc [list constraints/ohp_common.sdc $view_common]
 
@@ -67,7 +70,7 @@ write_timing_model -library_name ${design}_$corner -cell_name $design \
     $view_dir/${design}_$corner.lib
 
 # ----------------------------------------------------------------------------
-# Abstract, netlist and constraints, once with the slow corner
+# Abstract and netlist, once with the slow corner
 # ----------------------------------------------------------------------------
 
 if {$corner eq "slow"} {
@@ -82,8 +85,7 @@ if {$corner eq "slow"} {
         }
     }
     write_verilog -remove_cells $physical_only $view_dir/$design.v
-
-    foreach sdc [glob constraints/*.sdc] {
-        file copy -force $sdc $view_dir/[file tail $sdc]
-    }
 }
+
+# Constraints for the chip team are written by flow/handoff_sdc.tcl, because
+# copies of constraints/*.sdc would source the sign-off helper.
