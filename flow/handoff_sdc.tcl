@@ -21,7 +21,10 @@ set work_dir $build_dir/views_work
 if {[info exists ::env(VIEW_WORK)]} { set work_dir $::env(VIEW_WORK) }
 file mkdir $view_dir $work_dir
 
-foreach lib [corner_libs $corner] {
+# With the clock-gate copy the ICG cells pass the clock while scan_en is
+# held at 1, so at_mean_arrival averages over every sink as sign-off does
+source scripts/session_liberty.tcl
+foreach lib [session_libs $corner] {
     read_liberty $lib
 }
 read_db $build_dir/7_eco.odb
@@ -234,6 +237,10 @@ puts $file "# with the clock latencies of $build_dir/7_eco.odb and 7_eco.spef at
 puts $file "# Port delays count from the clock at the block's pin: each budget of the"
 puts $file "# source constraints plus the latency of its reference register in this"
 puts $file "# corner. Driver and load are the block's assumptions for its neighbours."
+if {[info exists ::env(GATE_LIBERTY)] && $::env(GATE_LIBERTY) ne ""} {
+    puts $file "# Latencies were taken with the GCLK arcs of the ICG cells read without"
+    puts $file "# their when condition, so every clock gate passes the clock in this mode."
+}
 puts $file ""
 foreach line $output_lines {
     puts $file $line

@@ -4,8 +4,10 @@
 
 # Run from the project's root: sta -no_init -threads 1 -exit scripts/readback_sta.tcl
 # READBACK_SDC names another constraints file than the views' own.
+# GATE_LIBERTY, when set, gives the clock-gate copy of the kit's Liberty.
 
 source flow/setup.tcl
+source scripts/session_liberty.tcl
 
 set mode     $::env(READBACK_MODE)
 set corner   $::env(READBACK_CORNER)
@@ -25,7 +27,7 @@ foreach file [list $view_dir/$design.v $view_dir/$design.spef $sdc_file] {
 # Views
 # ----------------------------------------------------------------------------
 
-foreach lib [corner_libs $corner] {
+foreach lib [session_libs $corner] {
     read_liberty $lib
 }
 read_verilog $view_dir/$design.v
@@ -52,12 +54,25 @@ proc slack_ps {object property} {
 set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold  [expr {[sta::worst_slack_cmd min] * 1e12}]
 
+# Register clock pins that no rising edge reaches are left untimed
+set unclocked 0
+foreach pin [all_registers -clock_pins] {
+    set value [get_property $pin arrival_max_rise]
+    if {![string is double -strict $value] || abs([to_ps $value]) > 1e6} { incr unclocked }
+}
+
 set file [open $out_file w]
-puts $file "kind,name,setup_ps,hold_ps"
-puts $file [format "design,%s,%.3f,%.3f" $design $setup $hold]
+puts $file "kind,name,setup_ps,hold_ps,unclocked"
+puts $file [format "design,%s,%.3f,%.3f,%d" $design $setup $hold $unclocked]
 foreach port [get_ports *] {
-    puts $file "port,[get_full_name $port],[slack_ps $port slack_max],[slack_ps $port slack_min]"
+    puts $file "port,[get_full_name $port],[slack_ps $port slack_max],[slack_ps $port slack_min],"
 }
 close $file
 
-puts [format "readback %s %s setup %.3f ps hold %.3f ps" $mode [dict get $corner_tag $corner] $setup $hold]
+if {[info exists ::env(GATE_LIBERTY)] && $::env(GATE_LIBERTY) ne ""} {
+    set liberty "clock gates from $::env(GATE_LIBERTY), GCLK arcs without their when condition"
+} else {
+    set liberty "kit Liberty as issued"
+}
+puts [format "readback %s %s setup %.3f ps hold %.3f ps, %d register clock pins without a rising edge (%s)" \
+    $mode [dict get $corner_tag $corner] $setup $hold $unclocked $liberty]

@@ -18,7 +18,8 @@ foreach file [list $schedule_file $sdc_file] {
     if {![file readable $file]} { error "missing file $file" }
 }
 
-foreach lib [corner_libs slow] {
+source scripts/session_liberty.tcl
+foreach lib [session_libs slow] {
     read_liberty $lib
 }
 read_db $build_dir/7_eco.odb
