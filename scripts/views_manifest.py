@@ -10,6 +10,10 @@ import subprocess
 import sys
 from pathlib import Path
 
+# No __pycache__ in the checkout
+sys.dont_write_bytecode = True
+from views_handoff import PORT_TOLERANCE_PS, SIGNOFF_TOLERANCE_PS  # noqa: E402
+
 CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
 
 
@@ -45,6 +49,8 @@ def main():
     parser.add_argument("--work", default="build/ohp/views_work")
     parser.add_argument("--gds", default="build/ohp/7_eco.gds")
     parser.add_argument("--run", default="unnamed", help="run name for the records, e.g. views-01")
+    parser.add_argument("--signoff", default="build/signoff/ohp/report.json",
+                        help="the report the read-back was compared with")
     args = parser.parse_args()
 
     views = Path(args.views)
@@ -85,10 +91,10 @@ def main():
         "",
         title(1, "Clock trees"),
         "The clock trees were timed with the hand-off constraints of each mode in one",
-        "OpenROAD session a corner. Insertion delays are late arrivals of the rising",
-        "edge at every sink, macros included. Skew is taken among the flops without a",
-        "scheduled offset, and the reference register is the one that the port delays",
-        "of the mode count from.",
+        "OpenROAD session a corner, with the clock-gate cells read as in section 4.",
+        "Insertion delays are late arrivals of the rising edge at every sink, macros",
+        "included. Skew is taken among the flops without a scheduled offset, and the",
+        "reference register is the one that the port delays of the mode count from.",
         "",
     ]
     order = {tag: index for index, tag in enumerate(CORNERS.values())}
@@ -104,7 +110,7 @@ def main():
     if unreached:
         text += [
             "Note that the sinks counted under No rise get no rising clock edge in that",
-            "session with the kit's Liberty, so they are left out of the other columns.",
+            "session, so they are left out of the other columns.",
             "",
         ]
 
@@ -138,13 +144,39 @@ def main():
     if readback:
         text += [
             "The views were read back in plain OpenSTA (netlist, SPEF, hand-off SDC and",
-            "the kit's Liberty) and compared with the last sign-off run. The port column",
-            "gives the largest difference of any port's slack from the layout's session.",
+            f"the kit's Liberty) and compared with the sign-off run of {args.signoff}.",
+            "The clock-gate cells (ICGx*) were read from a copy of the kit's SEQ Liberty",
+            "that is written at run time into the work folder, in which the GCLK timing",
+            "arc has no when condition. With the kit's file as issued and scan_en held at",
+            "1, OpenSTA evaluates that condition as true, drops the unconditional GCLK",
+            "arc and passes no rising edge through a clock gate, so the registers behind",
+            "the gates are left untimed in shift mode. Sign-off times the arc without the",
+            "condition.",
+            "",
+            f"A row passes when the slack is within {SIGNOFF_TOLERANCE_PS} ps of sign-off, every port's",
+            f"slack within {PORT_TOLERANCE_PS} ps of the layout's session, every register clock pin",
+            "gets a rising edge, and each clock's reference register is the one in the",
+            "sign-off run's constraints. The tolerance covers the rounding of the written",
+            "delays to 0.001 ps.",
             "",
             table(["Mode", "Corner", "Check", "Read-back (ps)", "Sign-off (ps)",
-                   "Difference (ps)", "Ports (ps)", "Verdict"],
-                  [list(row.values()) for row in readback]),
+                   "Difference (ps)", "Ports (ps)", "Reference", "Verdict"],
+                  [[row["mode"], row["corner"], row["check"], row["readback_ps"], row["signoff_ps"],
+                    row["difference_ps"], row["worst_port_difference_ps"], row["reference"],
+                    row["verdict"]] for row in readback]),
         ]
+        kit = [row for row in readback if row.get("kit_liberty_readback_ps")]
+        if kit:
+            text += [
+                "The same views read back with the kit's Liberty as issued are given for the",
+                "record only. Unclocked counts the register clock pins without a rising edge.",
+                "",
+                table(["Mode", "Corner", "Check", "Read-back (ps)", "Unclocked"],
+                      [[row["mode"], row["corner"], row["check"], row["kit_liberty_readback_ps"],
+                        row["kit_liberty_unclocked_pins"]] for row in kit]),
+            ]
+        else:
+            text += ["The read-back with the kit's Liberty as issued was not run.", ""]
     else:
         text += ["The read-back was not run for these views.", ""]
     (views / "ohp_summary.rst").write_text("\n".join(text))
