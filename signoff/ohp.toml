@@ -35,6 +35,10 @@ sdc  = ["constraints/ohp_func.sdc"]
 name = "shift"
 sdc  = ["constraints/ohp_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc  = ["constraints/ohp_capture.sdc"]
+
 # ----------------------------------------------------------------------------
 # Ports beyond the locked budgets
 # ----------------------------------------------------------------------------
@@ -50,6 +54,12 @@ modes     = ["shift"]
 input_ns  = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
+[[timing.port]]                    # capture mode: the tester's budget of shift
+name      = ["*"]
+modes     = ["capture"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
 [[timing.port]]                    # scan ports carry no function in func mode
 name      = ["scan_in*", "scan_out*"]
 modes     = ["func"]
@@ -59,6 +69,12 @@ output_ns = [0.0, 0.1]
 [[timing.clock]]                   # scan_clk, shift mode
 name           = ["scan_clk"]
 modes          = ["shift"]
+uncertainty_ns = [0.010, 0.120]
+
+[[timing.clock]]                   # scan_clk, capture mode: the shift rate
+name           = ["scan_clk"]
+modes          = ["capture"]
+period_ns      = 10.0
 uncertainty_ns = [0.010, 0.120]
 
 # ----------------------------------------------------------------------------
@@ -82,6 +98,13 @@ to     = ["u_core_reset_sync.stage"]
 modes  = ["func"]
 reason = "core_rst_n is asynchronous to core_clk; ohp_reset_sync asserts at once and releases through its own flop chain (Specification, section 8.1)"
 
+[[crossing]]                       # core reset in capture mode
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset_sync.stage"]
+modes  = ["capture"]
+reason = "in capture mode scan_clk clocks ohp_reset_sync through the core clock mux, and core_rst_n still enters only through its flop chain, which has no scan bypass (Specification, sections 7.1 and 8.1)"
+
 [[crossing]]                       # toggles and levels through two-flop synchronizers
 scheme = "synchroniser"
 from   = ["cfg_req", "cfg_ack", "snap_req", "snap_ack",
@@ -93,6 +116,7 @@ reason = "commit and snapshot request and acknowledge toggles, the defect levels
 scheme = "synchroniser"
 from   = ["hresetn"]
 to     = ["u_core_regs.u_host_reset_sync.first_stage"]
+modes  = ["func"]
 reason = "hresetn is synchronous to hclk and resets the hclk domain directly; the core sees it only through its ohp_sync pair (Specification, sections 9.1 and 9.3)"
 
 [[crossing]]                       # shadow registers into the committed configuration
