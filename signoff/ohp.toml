@@ -91,12 +91,12 @@ reason = "scan flops and the eight chains are inserted after global placement by
 # Clock-domain crossings (Dietikon-OHP Specification, section 9)
 # ----------------------------------------------------------------------------
 
-[[crossing]]                       # core reset: asynchronous assert, synchronous release
+[[crossing]]                       # core reset through its synchronizer
 scheme = "reset"
 from   = ["core_rst_n"]
 to     = ["u_core_reset_sync.stage"]
 modes  = ["func"]
-reason = "core_rst_n is asynchronous to core_clk; ohp_reset_sync asserts at once and releases through its own flop chain (Specification, section 8.1)"
+reason = "core_rst_n is asynchronous to core_clk and enters only through the two flops of ohp_reset_sync, which synchronize both its assertion and its release (Specification, section 8.1)"
 
 [[crossing]]                       # core reset in capture mode
 scheme = "reset"
@@ -145,8 +145,7 @@ reason = "every AHB-Lite access is a word access, so hsize and haddr[1:0] are ig
 [frozen]                           # the ECO against the routed layout it starts from
 start  = "build/ohp/6_final.odb"
 keep   = ["logic", "pins", "outline"]
-except = ["scan_out[0]", "u_corr_queue.u_queue_hi.u_macro", "u_corr_queue.u_queue_lo.u_macro"]
-reason = "the ECO stage repairs design rules, setup and hold by buffering and sizing alone, and leaves the ports, their pins and the outline as routed; the routed layout keeps the queue macros' tie-low net under the name scan_out[0], so a netlist written from it joins that net to the port, and the ECO renames the net, which changes no connection but shows the port and both macros as changed"
+reason = "the ECO stage repairs design rules, setup and hold by buffering and sizing alone, and leaves the ports, their pins and the outline as routed"
 
 # ----------------------------------------------------------------------------
 # Power
