@@ -25,7 +25,7 @@ define sdc_matched
 	@! grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(LOGS)/$(1).log
 endef
 
-.PHONY: synth floorplan pdn place ci-place cts groute route finish eco views signoff own-checks own-checks-bad picture-route ci picture clean
+.PHONY: synth floorplan pdn place ci-place cts groute route finish eco views views-readback signoff own-checks own-checks-bad picture-route ci picture clean
 
 synth:     $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_3_pins.odb
@@ -100,44 +100,52 @@ $(BUILD)/6_final.odb: $(BUILD)/5_route.odb flow/finish.tcl flow/def2gds.py $(SET
 	$(call stage,$(OPENROAD) flow/finish.tcl,6_finish)
 
 # ----------------------------------------------------------------------------
-# ECO on the routed database: repair in each mode, then route the changes
+# ECO on the routed database: rounds of repair in each mode and an
+# incremental route of the changes, until a round finds nothing to change
 # ----------------------------------------------------------------------------
 
-$(BUILD)/7_1_eco_func.odb: $(BUILD)/6_final.odb flow/eco_repair.tcl $(SETUP) $(SDC)
-	$(call stage,ECO_MODE=func ECO_IN=$(BUILD)/6_final.odb ECO_SPEF=$(BUILD)/6_final.spef \
-	  ECO_OUT=$@ ECO_NETS_OUT=$(BUILD)/7_1_eco_func.nets $(OPENROAD) flow/eco_repair.tcl,7_1_eco_func)
-	$(call sdc_matched,7_1_eco_func)
+# ECO_ROUTE=full takes up every signal wire and routes the block again
+ECO_ROUTE ?= incremental
+ECO_FILES := flow/eco.sh flow/eco_repair.tcl flow/eco_route.tcl flow/spef_drop.py flow/def2gds.py \
+             constraints/ohp_shift.sdc constraints/ohp_capture.sdc
 
-$(BUILD)/7_2_eco_shift.odb: $(BUILD)/7_1_eco_func.odb flow/eco_repair.tcl flow/spef_drop.py \
-                            constraints/ohp_shift.sdc $(SETUP) $(SDC)
-	python3 flow/spef_drop.py $(BUILD)/6_final.spef $(BUILD)/7_1_eco_func.nets $(BUILD)/7_1_eco_func.spef
-	$(call stage,ECO_MODE=shift ECO_IN=$< ECO_SPEF=$(BUILD)/7_1_eco_func.spef \
-	  ECO_NETS_IN=$(BUILD)/7_1_eco_func.nets ECO_OUT=$@ ECO_NETS_OUT=$(BUILD)/7_2_eco_shift.nets \
-	  $(OPENROAD) flow/eco_repair.tcl,7_2_eco_shift)
-	$(call sdc_matched,7_2_eco_shift)
+$(BUILD)/7_eco.odb: $(BUILD)/6_final.odb $(ECO_FILES) $(SETUP) $(SDC)
+	ECO_ROUTE=$(ECO_ROUTE) bash flow/eco.sh
 
-# The changes are routed with every other signal net again: routed
-# incrementally, the block stopped on DRT-1231 after 40 minutes, at a flop
-# that no repair had touched (run eco-02), and a full route from the guides
-# converges in about 50.
-ECO_ROUTE ?= full
-
-$(BUILD)/7_eco.odb: $(BUILD)/7_2_eco_shift.odb flow/eco_route.tcl flow/def2gds.py $(SETUP) $(SDC)
-	$(call stage,ECO_IN=$< ECO_NETS=$(BUILD)/7_2_eco_shift.nets ECO_ROUTE=$(ECO_ROUTE) \
-	  $(OPENROAD) flow/eco_route.tcl,7_3_eco_route)
-	$(call sdc_matched,7_3_eco_route)
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
 
 # One session a corner: with several loaded, every view gets the slow
 # corner's clock-to-output
-views: $(BUILD)/views/ohp_fast.lib
+HANDOFF_SDC := $(filter-out constraints/ohp_common.sdc,$(wildcard constraints/ohp_*.sdc))
+VIEWS_RUN ?= unnamed
 
-$(BUILD)/views/ohp_fast.lib: $(BUILD)/7_eco.odb flow/views.tcl constraints/ohp_shift.sdc $(SETUP) $(SDC)
+views: $(BUILD)/views/ohp_manifest.csv
+
+$(BUILD)/views/ohp_fast.lib: $(BUILD)/7_eco.odb flow/views.tcl $(SETUP) $(SDC)
 	$(call stage,VIEW_CORNER=slow $(OPENROAD) flow/views.tcl,8_views_slow)
 	$(call sdc_matched,8_views_slow)
 	$(call stage,VIEW_CORNER=typical $(OPENROAD) flow/views.tcl,8_views_typical)
 	$(call sdc_matched,8_views_typical)
 	$(call stage,VIEW_CORNER=fast $(OPENROAD) flow/views.tcl,8_views_fast)
 	$(call sdc_matched,8_views_fast)
+
+# Hand-off SDC of every mode with its port delays as numbers, the realized
+# skew schedule and the clock figures, then the manifest
+$(BUILD)/views/ohp_skew_realized.csv: $(BUILD)/views/ohp_fast.lib flow/handoff_sdc.tcl scripts/tree_figures.tcl scripts/session_liberty.tcl \
+                                      scripts/views_handoff.py $(HANDOFF_SDC) constraints/ohp_common.sdc \
+                                      $(SCHEDULE) $(SETUP)
+	rm -f $(addprefix $(BUILD)/views/,$(notdir $(wildcard constraints/*.sdc)))
+	$(call stage,python3 scripts/views_handoff.py --stage write -j 4,8_views_handoff)
+
+$(BUILD)/views/ohp_manifest.csv: $(BUILD)/views/ohp_skew_realized.csv scripts/views_manifest.py
+	python3 scripts/views_manifest.py --run $(VIEWS_RUN)
+
+# The hand-off SDC read back in plain OpenSTA against the sign-off run
+views-readback: $(BUILD)/views/ohp_skew_realized.csv scripts/readback_sta.tcl scripts/session_liberty.tcl build/signoff/$(DESIGN)/report.json
+	status=0; python3 scripts/views_handoff.py --stage readback -j 4 || status=1; \
+	python3 scripts/views_manifest.py --run $(VIEWS_RUN); exit $$status
 
 # ----------------------------------------------------------------------------
 # Sign-off: the signoff command, then the project's own checks
@@ -182,6 +190,7 @@ signoff: $(BUILD)/7_eco.odb views
 	$(MAKE) own-checks > $(LOGS)/own_checks.log 2>&1 & own=$$!; \
 	$(MAKE) own-checks-bad > $(LOGS)/own_checks_bad.log 2>&1 & bad=$$!; \
 	signoff run signoff/ohp.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) views-readback > $(LOGS)/views_readback.log 2>&1 || { echo "views read-back failed, see $(LOGS)/views_readback.log"; status=1; }; \
 	wait $$own || { echo "own checks failed, see $(LOGS)/own_checks.log"; status=1; }; \
 	wait $$bad || { echo "own checks on bad inputs failed, see $(LOGS)/own_checks_bad.log"; status=1; }; \
 	grep -E '^(PASS|FAIL) ' $(LOGS)/own_checks.log; \

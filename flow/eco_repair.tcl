@@ -3,26 +3,30 @@
 # ============================================================================
 #
 # Environment:
-#   ECO_MODE      func or shift: the mode whose SDC this session repairs
-#   ECO_IN        database to start from
-#   ECO_SPEF      extracted parasitics of the routed layout, without the nets
-#                 that an earlier session changed (flow/spef_drop.py)
-#   ECO_NETS_IN   nets that earlier sessions changed (optional)
-#   ECO_OUT       database to write: repaired and legalized, not routed
-#   ECO_NETS_OUT  every net changed so far, for the routing session
+#   ECO_MODE         func, shift or capture: the mode whose SDC this session
+#                    repairs
+#   ECO_HOLD_MARGIN  hold margin in ps
+#   ECO_IN           database to start from
+#   ECO_SPEF         extracted parasitics of the routed layout, without the
+#                    nets that an earlier session changed (flow/spef_drop.py)
+#   ECO_NETS_IN      nets that earlier sessions of the round changed (optional)
+#   ECO_OUT          database to write: repaired and legalized, not routed
+#   ECO_NETS_OUT     every net changed so far in the round, for the routing
+#                    session
 #
 # OpenSTA holds one mode a session, so each mode is repaired in a session of
-# its own and the routing session routes the changes of both.
+# its own and the routing session routes the changes of all three.
 
 source flow/setup.tcl
 file mkdir $report_dir
 set_thread_count 4
 
 set mode $::env(ECO_MODE)
-if {$mode ni {func shift}} {
-    error "ECO_MODE must be func or shift"
+if {$mode ni {func shift capture}} {
+    error "ECO_MODE must be func, shift or capture"
 }
-set stage "7_eco_$mode"
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set stage [file rootname [file tail $::env(ECO_OUT)]]
 
 # Sign-off times the typical corner too, and some shift-mode hold paths were
 # nearly as short there as at FF (run signoff-01), so the repair reads all
@@ -48,14 +52,17 @@ set ::clock_tree_built 1
 source constraints/ohp_$mode.sdc
 set_propagated_clock [all_clocks]
 
-# scan_en is left free in both modes, and sign-off holds it in each mode by
-# the mode's own case analysis. In the functional mode the chains' shift
-# paths then get hold repair as well. In the shift mode the D pins keep
-# their hold checks: the Liberty of SDFHx1 gives D two hold checks
-# conditioned on !SE and one with no condition, and with scan_en held at 1
-# this session timed no path into a scan flop's D pin, while sign-off
-# times the unconditioned check (run signoff-01: 563 endpoints at FF).
-unset_case_analysis [get_ports scan_en]
+# scan_en is left free in the functional and shift modes, and sign-off
+# holds it in each mode by the mode's own case analysis. In the functional
+# mode the chains' shift paths then get hold repair as well. In the shift
+# mode the D pins keep their hold checks: the Liberty of SDFHx1 gives D two
+# hold checks conditioned on !SE and one with no condition, and with scan_en
+# held at 1 this session timed no path into a scan flop's D pin, while
+# sign-off times the unconditioned check (run signoff-01: 563 endpoints at
+# FF). The capture mode keeps scan_en at 0, as sign-off times it.
+if {$mode ne "capture"} {
+    unset_case_analysis [get_ports scan_en]
+}
 
 proc timing_summary {name} {
     global corners report_dir
@@ -184,11 +191,7 @@ set hold_left [expr {0.075 * $cell_area / $hold_area - $hold_count}]
 set hold_percent [expr {max(0.0, 100.0 * $hold_left / $cell_count)}]
 puts [format "ECO: %d hold buffers placed, %.2f%% of instances left" $hold_count $hold_percent]
 
-# The routing session routes every net again, which cost up to 5.2 ps of
-# hold at FF against this session's estimate (run eco-02, margin 5), so the
-# margin is 8 ps. At 10 ps the shift session stopped at +3.5 ps with
-# RSZ-0064 (run eco-03).
-repair_timing -hold -hold_margin 8 -max_buffer_percent $hold_percent
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_percent
 
 # These guides only time the new nets, and the routing session routes the
 # whole block globally again, so congestion here is no error (GRT-0116 after

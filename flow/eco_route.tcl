@@ -1,13 +1,12 @@
 # ============================================================================
-# eco_route.tcl            Routing of the ECO's changes, fill, netlist and GDS
+# eco_route.tcl            Routing of the ECO's changes, fill and extraction
 # ============================================================================
 #
 # Environment:
-#   ECO_IN    database that the repair sessions left (flow/eco_repair.tcl)
-#   ECO_NETS  nets that they changed, one a line
-#   ECO_ROUTE incremental (default) or full: every signal net routed again
-#
-# Writes 7_eco.odb, .def, .v, .spef and .gds: the hand-off layout.
+#   ECO_IN     database that the repair sessions left (flow/eco_repair.tcl)
+#   ECO_NETS   nets that they changed, one a line
+#   ECO_OUT    path and stem of the results: .odb .def .v .spef .gds
+#   ECO_ROUTE  incremental (default) or full: every signal net routed again
 
 source flow/setup.tcl
 file mkdir $report_dir
@@ -16,6 +15,12 @@ set_thread_count 12
 read_libraries
 read_db $::env(ECO_IN)
 set block [ord::get_db_block]
+set out $::env(ECO_OUT)
+set stage [file tail $out]
+
+set route_mode incremental
+if {[info exists ::env(ECO_ROUTE)]} { set route_mode $::env(ECO_ROUTE) }
+if {$route_mode ni {incremental full}} { error "ECO_ROUTE must be incremental or full" }
 
 # ----------------------------------------------------------------------------
 # Wires of the changed nets
@@ -24,11 +29,14 @@ set block [ord::get_db_block]
 set file [open $::env(ECO_NETS)]
 set names [split [string trim [read $file]] "\n"]
 close $file
-# The list holds the nets that the repair removed as well
-set taken 0
+
+# The repair sessions already took up the wires of most nets they changed
+set listed 0
 set removed 0
+set taken 0
 foreach name $names {
     if {$name eq ""} continue
+    incr listed
     set net [$block findNet $name]
     if {$net eq "NULL"} {
         incr removed
@@ -39,50 +47,68 @@ foreach name $names {
         incr taken
     }
 }
-puts "ECO: wires of $taken changed nets taken up; $removed listed nets were removed"
+puts "ECO: $listed nets listed, $removed of them removed by the repair; $taken wires taken up here"
 
-# Guides for every net, with the global route stage's layers
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2    0.50
-set_global_routing_layer_adjustment M3    0.35
-set_global_routing_layer_adjustment M4    0.25
-set_global_routing_layer_adjustment M5-M7 0.15
-global_route -allow_congestion
+if {$route_mode eq "full"} {
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "ECO: ECO_ROUTE = full, every signal wire taken up"
+}
+
+# Wiring of every routed net, to count the nets that the router changes
+proc wire_signature {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return "" }
+    set data {}
+    for {set index 0} {$index < [$wire length]} {incr index} {
+        lappend data [$wire getData $index]
+    }
+    return $data
+}
+
+set wires_before [dict create]
+set unrouted_before 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set signature [wire_signature $net]
+    if {$signature eq ""} { incr unrouted_before }
+    dict set wires_before [$net getName] $signature
+}
 
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
 
-# On a routed block the router can stop with DRT-1231 (a pin without access)
-# on nets the ECO never touched. The wires of every net on that pin's
-# instance are then taken up too and the route run again, up to four times;
-# after that every signal wire is taken up and the block routed again from
-# its guides.
-set route_args [list -output_drc $report_dir/7_eco_drc.rpt -droute_end_iter 64 -verbose 1]
-set route_mode incremental
-if {[info exists ::env(ECO_ROUTE)]} { set route_mode $::env(ECO_ROUTE) }
-if {$route_mode ni {incremental full}} { error "ECO_ROUTE must be incremental or full" }
+# The guides are those that the repair sessions left in the database: every
+# net's from their global route, the changed nets' from its incremental end.
+set_routing_layers -signal M2-M7 -clock M4-M7
 if {$route_mode eq "full"} {
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    puts "ECO: every signal wire taken up, the block is routed again from its guides"
+    set_global_routing_layer_adjustment M2    0.50
+    set_global_routing_layer_adjustment M3    0.35
+    set_global_routing_layer_adjustment M4    0.25
+    set_global_routing_layer_adjustment M5-M7 0.15
+    global_route -allow_congestion
 }
+
+# DRT-1231 (a pin without an access point inside the router's window) can
+# stop the route on a pin whose net still has its old wiring. The wires of
+# every net on that pin's cell are then taken up and the route started
+# again, at most four times.
+set route_args [list -output_drc $report_dir/${stage}_drc.rpt -droute_end_iter 64 -verbose 1]
 set attempt 0
-while {[catch {tee -file $report_dir/7_eco_droute_$attempt.log [list detailed_route {*}$route_args]} message]} {
-    set file [open $report_dir/7_eco_droute_$attempt.log]
+set access_nets {}
+while {[catch {tee -file $report_dir/${stage}_droute_$attempt.log [list detailed_route {*}$route_args]} message]} {
+    set file [open $report_dir/${stage}_droute_$attempt.log]
     set text "$message\n[read $file]"
     close $file
     incr attempt
-    puts "ECO: detailed route stopped, attempt $attempt: $message"
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-    if {$attempt > 4 || [llength $pins] == 0} {
-        puts "ECO: routing every signal net again"
-        foreach net [$block getNets] {
-            if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        }
-        detailed_route {*}$route_args
-        break
+    if {[llength $pins] == 0} {
+        error "ECO: detailed route stopped: $message"
+    }
+    if {$attempt > 4} {
+        error "ECO: detailed route stopped on DRT-1231 $attempt times, last on [lindex $pins 1]"
     }
     foreach {match pin} $pins {
         set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
@@ -93,28 +119,49 @@ while {[catch {tee -file $report_dir/7_eco_droute_$attempt.log [list detailed_ro
             if {$net eq "NULL" || [$net isSpecial]} continue
             if {[$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
-                puts "ECO: wires of [$net getName] taken up, on $pin"
+                lappend access_nets [$net getName]
+                puts "ECO: DRT-1231 on $pin, wires of [$net getName] taken up"
             }
         }
     }
 }
 set violations [drt::detailed_route_num_drvs]
 
-set antennas [check_antennas -report_file $report_dir/7_eco_antennas.rpt]
+set antennas [check_antennas -report_file $report_dir/${stage}_antennas.rpt]
 if {$antennas > 0} {
     repair_antennas -jumper_only -iterations 5
     detailed_route {*}$route_args
     set violations [drt::detailed_route_num_drvs]
-    set antennas [check_antennas -report_file $report_dir/7_eco_antennas.rpt]
+    set antennas [check_antennas -report_file $report_dir/${stage}_antennas.rpt]
 }
 
+# ----------------------------------------------------------------------------
+# Nets routed
+# ----------------------------------------------------------------------------
+
+set routed 0
+set moved 0
 set open_nets {}
 foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    if {[$net getWire] eq "NULL"} { lappend open_nets [$net getName] }
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set signature [wire_signature $net]
+    if {$signature eq "" && [$net getSigType] ni {POWER GROUND} &&
+        [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+        lappend open_nets $name
+    }
+    if {![dict exists $wires_before $name] || [dict get $wires_before $name] ne $signature} {
+        incr routed
+        if {[dict exists $wires_before $name] && [dict get $wires_before $name] ne ""} { incr moved }
+    }
 }
-set report [open $report_dir/7_eco_summary.rpt w]
+set total [dict size $wires_before]
+set summary [format "ECO: %d of %d signal nets routed (%s): %d without wires before, %d rerouted by the router, %d of them for DRT-1231" \
+    $routed $total $route_mode $unrouted_before $moved [llength $access_nets]]
+puts $summary
+
+set report [open $report_dir/${stage}_summary.rpt w]
+puts $report $summary
 puts $report [format "%-24s %d" "DRC violations" $violations]
 puts $report [format "%-24s %d" "Antenna violations" $antennas]
 puts $report [format "%-24s %d" "Unrouted nets" [llength $open_nets]]
@@ -136,8 +183,8 @@ check_placement
 global_connect
 
 check_port_net_names
-write_db $build_dir/7_eco.odb
-write_def $build_dir/7_eco.def
+write_db $out.odb
+write_def $out.def
 
 set physical_only {}
 foreach lib [[ord::get_db] getLibs] {
@@ -147,30 +194,30 @@ foreach lib [[ord::get_db] getLibs] {
         }
     }
 }
-write_verilog -remove_cells $physical_only $build_dir/7_eco.v
+write_verilog -remove_cells $physical_only $out.v
 
 # ----------------------------------------------------------------------------
-# Timing after the ECO, functional mode
+# Extraction and timing, functional mode
 # ----------------------------------------------------------------------------
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/7_eco.spef
+write_spef $out.spef
 foreach corner $corners {
-    read_spef -corner $corner $build_dir/7_eco.spef
+    read_spef -corner $corner $out.spef
 }
 set ::clock_tree_built 1
 source constraints/ohp_func.sdc
 set_propagated_clock [all_clocks]
-set report [open $report_dir/7_eco_final.rpt w]
+set report [open $report_dir/${stage}_final.rpt w]
 foreach corner $corners {
     puts $report [format "%-5s setup WNS %8.1f TNS %10.1f  hold WNS %8.1f TNS %10.1f" $corner \
         [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
         [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
 }
 close $report
-puts "ECO final, functional mode:"
-puts [exec cat $report_dir/7_eco_final.rpt]
+puts "$stage, functional mode:"
+puts [exec cat $report_dir/${stage}_final.rpt]
 
 # ----------------------------------------------------------------------------
 # GDS
@@ -182,8 +229,8 @@ foreach tag $vt_tags {
 }
 exec klayout -zz \
     -rd design=$design \
-    -rd def_file=$build_dir/7_eco.def \
-    -rd gds_file=$build_dir/7_eco.gds \
+    -rd def_file=$out.def \
+    -rd gds_file=$out.gds \
     -rd tech_file=$platform_dir/KLayout/asap7.lyt \
     -rd lef_files=[join [concat $tech_lef $cell_lefs $macro_lefs]] \
     -rd cell_gds=[join $cell_gds] \
@@ -192,5 +239,5 @@ exec klayout -zz \
 
 if {$violations > 0 || $antennas > 0 || [llength $open_nets] > 0} {
     error "ECO routing left $violations DRC violations, $antennas antenna violations\
-        and [llength $open_nets] unrouted nets, see $report_dir/7_eco_summary.rpt"
+        and [llength $open_nets] unrouted nets, see $report_dir/${stage}_summary.rpt"
 }

@@ -116,9 +116,10 @@ clean clone with an empty HOME it took about 17 minutes.
 | `make floorplan`, `make pdn` | floorplan, macros, pins and power grid |
 | `make place` | scan replacement, global placement, chain stitching, detailed placement: `3_place.odb` |
 | `make cts`, `make groute`, `make route`, `make finish` | clock trees, global and detailed routing, fill, SPEF and GDS: `6_final.odb` |
-| `make eco` | hold repair in the functional and the shift mode, routing of the changes, fill, netlist, SPEF and GDS: `7_eco.odb`, the hand-off layout |
-| `make views` | hand-off views from `7_eco`: LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC |
-| `make signoff` | the views, the whole `signoff` run, `make own-checks` and `make own-checks-bad`; `SIGNOFF_ARGS=--record` also renews `runs/signoff.csv` |
+| `make eco` | rounds of repair in the `func`, `shift` and `capture` modes, each followed by an incremental route of the nets it changed, fill and extraction, until a round changes nothing: `7_eco.odb`, the hand-off layout (`ECO_ROUTE=full` routes every signal net again instead) |
+| `make views` | hand-off views from `7_eco`: LEF, Liberty at SS, TT and FF, netlist, SPEF, an SDC for each mode and corner with every port delay as a number, the realized skew schedule, clock figures and a manifest (`VIEWS_RUN` names the run) |
+| `make views-readback` | the hand-off SDC read back in plain OpenSTA and compared with the last sign-off run |
+| `make signoff` | the views, the whole `signoff` run, the views read-back, `make own-checks` and `make own-checks-bad`; `SIGNOFF_ARGS=--record` also renews `runs/signoff.csv` |
 | `make own-checks` | clock tree, cells, scan shift and four-state reset checks on `7_eco` |
 | `make own-checks-bad` | the same checks on their bad inputs, each of which must fail |
 | `make picture`, `make picture-route` | placement coloured by unit (`PICTURE_DB`, `3_place.odb` unless set), and M4 to M7 of the hand-off GDS |
@@ -134,7 +135,7 @@ is never committed. Every result can be rebuilt from the committed files.
 |---|---|
 | `rtl/` | SystemVerilog, one module a file |
 | `tb/` | reference model, testbench, four-state bench, own SRAM models |
-| `constraints/` | SDC for the `func` and `shift` modes |
+| `constraints/` | SDC for the `func`, `shift` and `capture` modes |
 | `flow/` | Yosys and OpenROAD scripts, one a stage, and the skew schedule |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
