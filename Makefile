@@ -140,12 +140,13 @@ $(BUILD)/views/ohp_skew_realized.csv: $(BUILD)/views/ohp_fast.lib flow/handoff_s
 	$(call stage,python3 scripts/views_handoff.py --stage write -j 4,8_views_handoff)
 
 $(BUILD)/views/ohp_manifest.csv: $(BUILD)/views/ohp_skew_realized.csv scripts/views_manifest.py
-	python3 scripts/views_manifest.py --run $(VIEWS_RUN)
+	cp $(BUILD)/7_eco.gds $(BUILD)/views/$(DESIGN).gds
+	python3 scripts/views_manifest.py --run $(VIEWS_RUN) --gds $(BUILD)/views/$(DESIGN).gds
 
 # The hand-off SDC read back in plain OpenSTA against the sign-off run
 views-readback: $(BUILD)/views/ohp_skew_realized.csv scripts/readback_sta.tcl scripts/session_liberty.tcl build/signoff/$(DESIGN)/report.json
 	status=0; python3 scripts/views_handoff.py --stage readback -j 4 || status=1; \
-	python3 scripts/views_manifest.py --run $(VIEWS_RUN); exit $$status
+	python3 scripts/views_manifest.py --run $(VIEWS_RUN) --gds $(BUILD)/views/$(DESIGN).gds; exit $$status
 
 # ----------------------------------------------------------------------------
 # Sign-off: the signoff command, then the project's own checks
