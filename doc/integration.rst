@@ -355,13 +355,30 @@ are the power and IR-drop figures that include the macros. The kit has no
 layout for the macros, so the GDS holds them as named references, and the
 chip must merge the macros' own layout before its checks.
 
-10.3 Port timing in the SDC
----------------------------
+10.3 Hand-off constraints
+-------------------------
 
-The SDC files place each port budget at the block's mean clock arrival
-through ``at_mean_arrival``, which they take from the ``signoff`` command's
-helper ``/opt/signoff/sdc.tcl``. A chip flow without that helper must put the
-mean arrivals of section 2.1 in place of those lines.
+The constraints of ``constraints/`` place each port budget at the block's
+mean clock arrival through a helper of the ``signoff`` command, which a chip
+flow does not have. The hand-off set therefore carries its own SDC, one a
+mode and corner (``ohp_MODE_CORNER.sdc``), written from the routed layout's
+session by ``flow/handoff_sdc.tcl``. Every port delay in it is a number
+against the clock at the block's pin, the exceptions keep their reasons as
+comments, and the driver and load of section 3.2 are stated. ``make
+signoff`` reads each file back in a plain OpenSTA session with the hand-off
+netlist, SPEF and the kit's Liberty, and compares the worst setup and hold
+of each mode and corner with the sign-off run within 0.01 ps.
+
+The clock-gate cells (``ICGx*``) of the kit's Liberty carry the condition
+``when : "(ENA) + (!ENA * SE)"`` on their GCLK arc. With ``scan_en`` held at
+1, as in the shift mode, OpenSTA takes that condition as true, drops the
+unconditioned arc and passes no rising edge through any clock gate, without
+a warning. With the Liberty as issued, 5,731 of the 8,588 register clock
+pins on ``scan_clk`` are then left untimed in the shift mode (run
+handoff-01). To time the shift mode as sign-off does, read the clock-gate
+cells from a copy of the sequential Liberty without that condition on the
+GCLK arc, as the read-back does. The functional and capture modes hold
+``scan_en`` at 0 and are not affected.
 
 11 Deliverables
 ===============
@@ -376,8 +393,8 @@ GDS                    layout of the block on the ASAP7 layers, macros as
                        references
 Netlist                Verilog of the routed block with scan chains and clock
                        trees, physical-only cells left out
-SDC                    ``ohp_func.sdc``, ``ohp_shift.sdc`` and ``ohp_capture.sdc``,
-                       with ``ohp_common.sdc`` that each one reads
+SDC                    one file a mode and corner, ``ohp_func_slow.sdc`` to
+                       ``ohp_capture_fast.sdc``, self-contained (section 10.3)
 LEF                    abstract with the outline, pins, M1 to M7 obstructions and
                        the M7 supply straps
 Liberty                timing views at SS, TT and FF (section 10.1)
