@@ -67,10 +67,15 @@ while true; do
         break
     fi
 
-    # Route the round's changes
+    # Route the round's changes, with the nets that could stop the router on
+    # a pin without an access point in its window
     stem=$build/7_${round}_route
+    session "$logs/7_${round}_access.log" openroad -python -no_init flow/eco_access.py \
+        "$input" "$nets" "$build/7_${round}_access.nets"
+    grep '^eco_access: [0-9]' "$logs/7_${round}_access.log"
     session "$logs/7_${round}_route.log" env ECO_IN="$input" ECO_NETS="$nets" \
-        ECO_OUT="$stem" ECO_ROUTE="${ECO_ROUTE:-incremental}" $openroad flow/eco_route.tcl
+        ECO_ACCESS="$build/7_${round}_access.nets" ECO_OUT="$stem" ECO_ROUTE="${ECO_ROUTE:-incremental}" \
+        $openroad flow/eco_route.tcl
     grep '^ECO: ' "$logs/7_${round}_route.log"
     database=$stem.odb
     parasitics=$stem.spef

@@ -5,6 +5,8 @@
 # Environment:
 #   ECO_IN     database that the repair sessions left (flow/eco_repair.tcl)
 #   ECO_NETS   nets that they changed, one a line
+#   ECO_ACCESS nets whose wiring meets a pin across a gcell line from its
+#              access points (flow/eco_access.py), taken up as well
 #   ECO_OUT    path and stem of the results: .odb .def .v .spef .gds
 #   ECO_ROUTE  incremental (default) or full: every signal net routed again
 
@@ -48,6 +50,23 @@ foreach name $names {
     }
 }
 puts "ECO: $listed nets listed, $removed of them removed by the repair; $taken wires taken up here"
+
+# Nets that would stop the router with DRT-1231 where a window edge falls
+# between their wiring and the pin's access points
+set file [open $::env(ECO_ACCESS)]
+set access_listed [split [string trim [read $file]] "\n"]
+close $file
+set access_taken 0
+foreach name $access_listed {
+    if {$name eq ""} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "ECO: no net $name, listed by flow/eco_access.py" }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr access_taken
+    }
+}
+puts "ECO: $access_taken wires taken up for pin access"
 
 if {$route_mode eq "full"} {
     foreach net [$block getNets] {
@@ -156,8 +175,8 @@ foreach net [$block getNets] {
     }
 }
 set total [dict size $wires_before]
-set summary [format "ECO: %d of %d signal nets routed (%s): %d without wires before, %d rerouted by the router, %d of them for DRT-1231" \
-    $routed $total $route_mode $unrouted_before $moved [llength $access_nets]]
+set summary [format "ECO: %d of %d signal nets routed (%s): %d changed by the repair, %d taken up for pin access, %d more rerouted by the router, %d of them after DRT-1231" \
+    $routed $total $route_mode [expr {$unrouted_before - $access_taken}] $access_taken $moved [llength $access_nets]]
 puts $summary
 
 set report [open $report_dir/${stage}_summary.rpt w]
