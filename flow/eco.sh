@@ -36,7 +36,11 @@ parasitics=$build/6_final.spef
 round=1
 while true; do
     margin=$later_margin
-    if [ "$round" -eq 1 ]; then margin=$first_margin; fi
+    estimate=placement
+    if [ "$round" -eq 1 ]; then
+        margin=$first_margin
+        estimate=global_routing
+    fi
 
     # Repair, one mode a session
     input=$database
@@ -48,7 +52,7 @@ while true; do
             python3 flow/spef_drop.py "$parasitics" "$nets" "$stem.spef"
             spef=$stem.spef
         fi
-        session "$logs/7_${round}_$mode.log" env ECO_MODE=$mode ECO_HOLD_MARGIN=$margin \
+        session "$logs/7_${round}_$mode.log" env ECO_MODE=$mode ECO_HOLD_MARGIN=$margin ECO_ESTIMATE=$estimate \
             ECO_IN="$input" ECO_SPEF="$spef" ${nets:+ECO_NETS_IN="$nets"} \
             ECO_OUT="$stem.odb" ECO_NETS_OUT="$stem.nets" $openroad flow/eco_repair.tcl
         input=$stem.odb
@@ -68,14 +72,26 @@ while true; do
     fi
 
     # Route the round's changes, with the nets that could stop the router on
-    # a pin without an access point in its window
+    # a pin without an access point in its window. A route whose inputs are
+    # byte for byte those of its last run is kept.
     stem=$build/7_${round}_route
     session "$logs/7_${round}_access.log" openroad -python -no_init flow/eco_access.py \
         "$input" "$nets" "$build/7_${round}_access.nets"
     grep '^eco_access: [0-9]' "$logs/7_${round}_access.log"
-    session "$logs/7_${round}_route.log" env ECO_IN="$input" ECO_NETS="$nets" \
-        ECO_ACCESS="$build/7_${round}_access.nets" ECO_OUT="$stem" ECO_ROUTE="${ECO_ROUTE:-incremental}" \
-        $openroad flow/eco_route.tcl
+    key=$( (echo "ECO_ROUTE=${ECO_ROUTE:-incremental}"
+            sha256sum "$input" "$nets" "$build/7_${round}_access.nets" flow/eco_route.tcl \
+                      flow/setup.tcl flow/def2gds.py constraints/ohp_func.sdc constraints/ohp_common.sdc \
+            | cut -d' ' -f1) | sha256sum | cut -d' ' -f1)
+    if [ -f "$stem.key" ] && [ "$(cat "$stem.key")" = "$key" ] && \
+       [ -f "$stem.odb" ] && [ -f "$stem.spef" ] && [ -f "$stem.gds" ]; then
+        echo "7_${round}_route: inputs unchanged, $stem.odb kept"
+    else
+        rm -f "$stem.key"
+        session "$logs/7_${round}_route.log" env ECO_IN="$input" ECO_NETS="$nets" \
+            ECO_ACCESS="$build/7_${round}_access.nets" ECO_OUT="$stem" ECO_ROUTE="${ECO_ROUTE:-incremental}" \
+            $openroad flow/eco_route.tcl
+        echo "$key" > "$stem.key"
+    fi
     grep '^ECO: ' "$logs/7_${round}_route.log"
     database=$stem.odb
     parasitics=$stem.spef

@@ -13,6 +13,8 @@
 #   ECO_OUT          database to write: repaired and legalized, not routed
 #   ECO_NETS_OUT     every net changed so far in the round, for the routing
 #                    session
+#   ECO_ESTIMATE     global_routing or placement: the wire model of the nets
+#                    that the repair changes
 #
 # OpenSTA holds one mode a session, so each mode is repaired in a session of
 # its own and the routing session routes the changes of all three.
@@ -156,7 +158,16 @@ set_global_routing_layer_adjustment M3    0.35
 set_global_routing_layer_adjustment M4    0.25
 set_global_routing_layer_adjustment M5-M7 0.15
 global_route -allow_congestion
-estimate_parasitics -global_routing
+
+# On a database that an ECO round has routed, repair_design stopped on a
+# hold buffer's net whose global route reached one of its two pins
+# (RSZ-0074), so later rounds estimate the nets they change from their
+# placement; the global route still gives them their guides.
+set estimate $::env(ECO_ESTIMATE)
+if {$estimate ni {global_routing placement}} {
+    error "ECO_ESTIMATE must be global_routing or placement"
+}
+estimate_parasitics -$estimate
 foreach corner $corners {
     read_spef -corner $corner $::env(ECO_SPEF)
 }
