@@ -18,3 +18,7 @@ eco-02,9a8a92b,ECO repair and full route,48.4,0,17.8 SS / 2.8 FF func (flow),0,0
 signoff-02,d2cdaef,whole sign-off of eco-02,48.4,0,-1.1 FF shift (TNS -3.0) / +2.8 FF func,0,0,33021,,6349.5,,SIGNOFF FAIL: hold shift FF 5 endpoints; frozen except added after (4 of 4); pending rtl row removed
 eco-03,52e6b55,ECO repair (8 ps) and full route,56.2,0,+1.8 FF shift / +5.7 FF func (signoff timing),0,0,,,,,hold margin 8 ps; 10 ps stopped on RSZ-0064 at +3.5; route 1 h 19 min beside another route; hold buffers 6.43%
 signoff-03,df7af9e,make signoff from a clean clone (flow of 52e6b55),56.2,0,+1.8 FF shift / +5.7 FF func,0,0,33021,,6437.9,61.1,SIGNOFF PASS 29 passed; 3 h 26 min 38 s; own checks pass; hold buffers 6.43%
+capture-01,7f0c7b5,capture-mode timing of the signoff-03 layout,513.7,0,+1.8 FF capture,,,,,,,capture meets setup and hold at SS TT FF; hresetn synchroniser entry limited to func; fails without scan_en's case analysis
+handoff-01,7d07118,hand-off SDC read-back on the signoff-03 layout,,,,,,,,,,plain OpenSTA equals sign-off within 0.01 ps in func shift capture at SS TT FF once the clock gates' GCLK condition is dropped at run time
+hold-01,9cd77d4,hold buffers of signoff-03 by class,,,,,,,,,,scan shift 2696; core_clk/hclk pairs on scan_clk 1560; input ports 947; functional core_clk 476; 414.0 um2 6.43%
+eco-04,85a8336,ECO rounds with incremental route (release-1.0 build),54.4,0,+6.5 FF func/shift/capture (session),,0,,,,,7584 of 43086 nets routed (1900 for pin access); no DRT-1231; route 50 min 25 s; round 2 changed nothing
