@@ -19,7 +19,7 @@ changed the architecture. A bench run is named by its ``+test`` argument.
 | R1   | A row with one correction emptied the lane's queue at    | serious  | Lane gate open while its queue is not empty or a   | ``+test=low_rate``, four-state |
 |      | its read, the gate closed, and the merge and write-back  |          | stage holds a valid entry, and each domain's reset | reset simulation               |
 |      | never ran, so a false BIP-8 fault was counted. During    |          | ORed into every gate enable.                       | (``scripts/xcheck_reset.sh``), |
-|      | reset nothing opened the gates, so gated flops came up   |          |                                                    | run signoff-03                 |
+|      | reset nothing opened the gates, so gated flops came up   |          |                                                    | run release-1.0                |
 |      | unknown.                                                 |          |                                                    |                                |
 +------+----------------------------------------------------------+----------+----------------------------------------------------+--------------------------------+
 | R2   | With 128 corrections on distinct words at the end of C1, | serious  | One queue macro and one lane for each macro half,  | ``+test=decoder_limits``       |
@@ -64,11 +64,11 @@ changed the architecture. A bench run is named by its ``+test`` argument.
 +------+----------------------------------------------------------+----------+----------------------------------------------------+--------------------------------+
 | R10  | The row-buffer read path (about 550 ps) and the fold     | minor    | Macro offsets kept for the macros' input hold at   | run cts-03 (offsets within 7.8 |
 |      | loop (about 200 ps) fit in 864 ps without offsets, so    |          | FF, merge-loop offset left out (Specification,     | ps), clock-tree check of run   |
-|      | early macro clocks and a late merge register bought no   |          | section 7.2).                                      | signoff-03 (within 12.7 ps, FF |
-|      | setup that was needed.                                   |          |                                                    | hold +5.7 ps)                  |
+|      | early macro clocks and a late merge register bought no   |          | section 7.2).                                      | release-1.0 (within 13.2 ps,   |
+|      | setup that was needed.                                   |          |                                                    | FF hold +6.5 ps)               |
 +------+----------------------------------------------------------+----------+----------------------------------------------------+--------------------------------+
 | R11  | An estimate unit by unit gives 25,000 to 35,000 cells    | minor    | Count taken at the first synthesis, POSITIONS kept | runs place-01 (35,027 cells)   |
-|      | against the planned 49,000, and POSITIONS moves the      |          | at 128 and the planned size corrected to about     | and signoff-03 (35,614 cells)  |
+|      | against the planned 49,000, and POSITIONS moves the      |          | at 128 and the planned size corrected to about     | and release-1.0 (35,614 cells) |
 |      | count by a few thousand.                                 |          | 35,000 standard cells (Specification, section 15), |                                |
 |      |                                                          |          | with no logic added.                               |                                |
 +------+----------------------------------------------------------+----------+----------------------------------------------------+--------------------------------+
@@ -100,22 +100,22 @@ the RTL was written. Each is recorded in the run named.
 | No.  | Failing case                                             | Severity | Fix                                                | Covered by                     |
 +======+==========================================================+==========+====================================================+================================+
 | L1   | After a trial global route the row-buffer write data     | serious  | Macro ownership decided a cycle ahead from         | runs place-01 and place-03,    |
-|      | missed setup by 43.9 ps, because the slot decode from    |          | registered state, and the counter increment        | func setup +56.2 ps at SS in   |
-|      | ``al_valid`` drove about 150 macro pins behind two       |          | registered (Specification, sections 4 and 3.2).    | run signoff-03                 |
+|      | missed setup by 43.9 ps, because the slot decode from    |          | registered state, and the counter increment        | func setup +54.4 ps at SS in   |
+|      | ``al_valid`` drove about 150 macro pins behind two       |          | registered (Specification, sections 4 and 3.2).    | run release-1.0                |
 |      | levels of logic.                                         |          |                                                    |                                |
 +------+----------------------------------------------------------+----------+----------------------------------------------------+--------------------------------+
 | L2   | The Verilog netlist joined the tie-low net that          | serious  | The ECO routing session renames such a net before  | run scan-01, scan shift        |
 |      | synthesis had named after ``scan_out[0]`` to that port,  |          | any netlist is written.                            | simulation (``scripts/scan_shi |
 |      | so the port had two drivers and chain 0 failed at the    |          |                                                    | ft_sim.sh``) of run            |
-|      | port.                                                    |          |                                                    | signoff-03, 8 chains           |
+|      | port.                                                    |          |                                                    | release-1.0, 8 chains          |
 +------+----------------------------------------------------------+----------+----------------------------------------------------+--------------------------------+
 | L3   | Yosys re-encoded the AHB-Lite state machine and took     | serious  | The state register of ``ohp_ahb_regs`` kept as     | runs signoff-01, cts-03 (rtl 6 |
-|      | ``hreadyout`` and ``hresp`` into its new state bits, so  |          | written (Specification, section 16).               | of 6) and signoff-03           |
+|      | ``hreadyout`` and ``hresp`` into its new state bits, so  |          | written (Specification, section 16).               | of 6) and release-1.0          |
 |      | the netlist's registers no longer paired with the RTL.   |          |                                                    |                                |
 +------+----------------------------------------------------------+----------+----------------------------------------------------+--------------------------------+
 | L4   | In the shift mode one clock drives both trees, so the    | serious  | The ECO repairs hold in each mode in a session of  | runs signoff-01, signoff-02,   |
-|      | crossings became same-clock paths, and hold failed at FF |          | its own, with an 8 ps margin.                      | eco-03, shift hold +1.8 ps at  |
-|      | on 563 endpoints, later on 5 by 1.1 ps.                  |          |                                                    | FF in run signoff-03           |
+|      | crossings became same-clock paths, and hold failed at FF |          | its own, with an 8 ps margin.                      | eco-03, shift hold +6.5 ps at  |
+|      | on 563 endpoints, later on 5 by 1.1 ps.                  |          |                                                    | FF in run release-1.0          |
 +------+----------------------------------------------------------+----------+----------------------------------------------------+--------------------------------+
 | L5   | The clock-tree stage stopped in OpenSTA with a           | minor    | Pessimism removal off while the clusters are hung  | runs cts-02 and cts-03         |
 |      | segmentation fault while the skew schedule's clusters    |          | and settled, on again before repair.               |                                |
@@ -164,16 +164,16 @@ fault. Each is now tested by the bench run or flow run listed.
 +------------------------------------------------------+----------------------------------------------------------+
 | LCK, OCI and TTI commits in mid-frame                | ``+test=maintenance``                                    |
 +------------------------------------------------------+----------------------------------------------------------+
-| Scan shift through the clock multiplexers and gates  | scan shift simulation of run signoff-03                  |
+| Scan shift through the clock multiplexers and gates  | scan shift simulation of run release-1.0                 |
 +------------------------------------------------------+----------------------------------------------------------+
-| Port paths and the fan-out of the alignment window   | timing of run signoff-03 (func setup +56.2 ps at SS)     |
+| Port paths and the fan-out of the alignment window   | timing of run release-1.0 (func setup +54.4 ps at SS)    |
 +------------------------------------------------------+----------------------------------------------------------+
-| Hold cost of the macro offsets                       | run signoff-03 (hold buffers 6.43% of cell area)         |
+| Hold cost of the macro offsets                       | run release-1.0 (hold buffers 6.78% of cell area)        |
 +------------------------------------------------------+----------------------------------------------------------+
 | Pin counts of each edge                              | ``scripts/check_floorplan.py`` in every CI run (run      |
 |                                                      | place-01)                                                |
 +------------------------------------------------------+----------------------------------------------------------+
-| Static IR drop                                       | run signoff-03 (1.26% VDD, 1.19% VSS)                    |
+| Static IR drop                                       | run release-1.0 (1.25% VDD, 1.19% VSS)                   |
 +------------------------------------------------------+----------------------------------------------------------+
 
 4 Surviving mutants
@@ -206,7 +206,7 @@ bench-03). They stay listed here with the reason that no check is added.
 5 Open
 ======
 
-The capture mode has its constraints (``constraints/ohp_capture.sdc``) but
-has not been timed in any run yet. The macros have a typical view only, so
+The capture mode has its constraints (``constraints/ohp_capture.sdc``) and
+was first timed in run release-1.0. The macros have a typical view only, so
 every figure that rests on a macro path, their power or the IR drop is an
 estimate.

@@ -14,7 +14,7 @@ east, and the companion, the fabric, the clocks and the tester reach it from
 the south.
 
 Each figure below names the run that produced it. The figures of run
-signoff-03 come from its sign-off report, its own checks and the views that
+release-1.0 come from its sign-off report, its own checks and the views that
 ``make views`` wrote in that run.
 
 2 Clocks
@@ -25,25 +25,25 @@ signoff-03 come from its sign-off report, its own checks and the views that
 
 The block takes three clocks and generates none. The mean arrival of each
 clock at the block's registers, measured from the clock pin with extracted
-parasitics, is given below (run signoff-03).
+parasitics, is given below (run release-1.0).
 
-============  =========  ===========  =========  =========  =========
-Clock         Frequency  Mode         SS         TT         FF
-============  =========  ===========  =========  =========  =========
-``core_clk``  1.125 GHz  functional   261.6 ps   201.4 ps   168.5 ps
-``hclk``      250 MHz    functional   235.7 ps   181.0 ps   150.8 ps
-``scan_clk``  100 MHz    shift        309.0 ps   233.1 ps   191.6 ps
-============  =========  ===========  =========  =========  =========
+============  =========  ==================  =========  =========  =========
+Clock         Frequency  Mode                SS         TT         FF
+============  =========  ==================  =========  =========  =========
+``core_clk``  1.125 GHz  functional          262.5 ps   202.1 ps   169.0 ps
+``hclk``      250 MHz    functional          235.7 ps   181.2 ps   150.9 ps
+``scan_clk``  100 MHz    shift and capture   301.9 ps   228.2 ps   187.9 ps
+============  =========  ==================  =========  =========  =========
 
-The spread of the arrivals at SS is given below (run signoff-03). The macros
+The spread of the arrivals at SS is given below (run release-1.0). The macros
 of the skew schedule take their clock 50 ps early on purpose, so they fall
 outside the spread of the flops.
 
 ============  ==========================  ============  =============
 Clock         Registers                   Earliest      Latest
 ============  ==========================  ============  =============
-``core_clk``  6,632 flops without offset  260.0 ps      302.8 ps
-``hclk``      1,936 flops                 244.0 ps      266.3 ps
+``core_clk``  6,632 flops without offset  261.3 ps      304.1 ps
+``hclk``      1,936 flops                 243.8 ps      265.8 ps
 ============  ==========================  ============  =============
 
 The core_clk insertion delay is at most 350 ps, scheduled offsets included.
@@ -69,8 +69,8 @@ Clock         Registers to balance against the block's mean arrival
 
 A difference between the chip's arrival and the block's mean comes out of
 the budget of the port on one side and adds to it on the other. The block's
-own port registers lie within 22.1 ps of its mean core_clk arrival at FF
-(run signoff-03). ``hclk`` and ``scan_clk`` are asynchronous to
+own port registers lie within 22.4 ps of its mean core_clk arrival at FF
+(run release-1.0). ``hclk`` and ``scan_clk`` are asynchronous to
 ``core_clk``, and the chip needs no phase relation between them.
 
 3 Port budgets
@@ -138,7 +138,7 @@ Each interface sits on the edge that faces its neighbour, with its pins in
 bus order, lowest bit first. The pins are 0.24 x 0.024 um on M4 at the
 west and east edges and 0.024 x 0.24 um on M5 at the north and south edges,
 on the 0.048 um track grid. The 568 signal pins are placed as listed below,
-with coordinates from the die's lower left corner (LEF of run signoff-03).
+with coordinates from the die's lower left corner (LEF of run release-1.0).
 
 =====  =====  ==============================================  ====  ========================
 Edge   Layer  Interfaces                                      Pins  Span (um)
@@ -197,14 +197,14 @@ x 4.16 um. The chip grid on M8 and M9 must land on every one of them.
 
 The block's share of the static drop is 3% of 0.7 V, 21 mV on each rail,
 measured from its M7 pins. The drop of the chip grid above M7 adds to it and
-is the chip's to budget. Run signoff-03 gave the figures below from the
+is the chip's to budget. Run release-1.0 gave the figures below from the
 power of the workload run.
 
 ========  ===========  =======
 Rail      Worst drop   Share
 ========  ===========  =======
-VDD       8.84 mV      1.26%
-VSS       8.34 mV      1.19%
+VDD       8.75 mV      1.25%
+VSS       8.36 mV      1.19%
 ========  ===========  =======
 
 The power of that run was 81.3 mW, of which the macros drew 64.0 mW. Both
@@ -231,8 +231,22 @@ check. In the shift and capture modes one clock drives both trees, so those
 paths are ordinary paths of ``scan_clk`` and are timed for setup and hold.
 The flops take their scan input in shift and their D input in capture.
 
-Run signoff-03 timed the functional and shift modes at SS, TT and FF. The
-capture constraints came after that run and have no figures yet.
+Run release-1.0 timed the three modes at SS, TT and FF with extracted
+parasitics and 5% OCV. The worst slack of each mode is listed below.
+
+=============  ==========  ==========  ==========
+Check          SS          TT          FF
+=============  ==========  ==========  ==========
+func setup     +54.4 ps    +137.7 ps   +174.3 ps
+func hold      +22.6 ps    +13.4 ps    +6.5 ps
+shift setup    +521.2 ps   +614.1 ps   +663.9 ps
+shift hold     +22.6 ps    +13.4 ps    +6.5 ps
+capture setup  +521.2 ps   +614.1 ps   +663.9 ps
+capture hold   +22.6 ps    +13.4 ps    +6.5 ps
+=============  ==========  ==========  ==========
+
+The worst paths of the shift and capture modes are the same, so their
+figures are equal.
 
 7 Scan chains
 =============
@@ -240,7 +254,7 @@ capture constraints came after that run and have no figures yet.
 The block is full scan with 8,568 scan flops (``SDFHx1``) on eight chains,
 stitched by location. Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``,
 and no chain crosses between the two clock domains. The chain lengths are
-listed below (run signoff-03).
+listed below (run release-1.0).
 
 =========  ============  ======
 Chain      Domain        Flops
@@ -257,7 +271,7 @@ Chain      Domain        Flops
 
 The chain order is that of the hand-off netlist. Every chain shifted a
 pseudo-random pattern without error in the scan shift simulation of run
-signoff-03.
+release-1.0.
 
 8 Resets
 ========
@@ -375,7 +389,7 @@ The clock-gate cells (``ICGx*``) of the kit's Liberty carry the condition
 unconditioned arc and passes no rising edge through any clock gate, without
 a warning. With the Liberty as issued, 5,731 of the 8,588 register clock
 pins on ``scan_clk`` are then left untimed in the shift mode (run
-handoff-01). To time the shift mode as sign-off does, read the clock-gate
+release-1.0). To time the shift mode as sign-off does, read the clock-gate
 cells from a copy of the sequential Liberty without that condition on the
 GCLK arc, as the read-back does. The functional and capture modes hold
 ``scan_en`` at 0 and are not affected.
@@ -383,8 +397,8 @@ GCLK arc, as the read-back does. The functional and capture modes hold
 11 Deliverables
 ===============
 
-``make views`` collects the hand-off set into ``build/ohp/views``. The set is
-listed below.
+``make views`` collects the hand-off set into ``build/ohp/views``. The kinds
+of file in the set are listed below.
 
 =====================  ============================================================
 Deliverable            Contents
@@ -393,21 +407,50 @@ GDS                    layout of the block on the ASAP7 layers, macros as
                        references
 Netlist                Verilog of the routed block with scan chains and clock
                        trees, physical-only cells left out
-SDC                    one file a mode and corner, ``ohp_func_slow.sdc`` to
-                       ``ohp_capture_fast.sdc``, self-contained (section 10.3)
 LEF                    abstract with the outline, pins, M1 to M7 obstructions and
                        the M7 supply straps
-Liberty                timing views at SS, TT and FF (section 10.1)
 SPEF                   parasitics of the routed block
-Skew schedule          the offsets of the schedule as realized in the routed clock
+Liberty                timing views at SS, TT and FF (section 10.1)
+SDC                    one file a mode and corner, ``ohp_func_slow.sdc`` to
+                       ``ohp_capture_fast.sdc``, self-contained (section 10.3)
+Skew table             the offsets of the schedule as realized in the routed clock
                        tree, each against its target
+Clock table            insertion delay, skew and reference register of each clock,
+                       mode and corner
+Read-back table        the read-back of section 10.3 against the sign-off run
 Summary                the block's sign-off figures
-Manifest               the files of the set, generated by the release run
+Manifest               the files of the set with their sizes and SHA-256 digests
 =====================  ============================================================
 
-The release run will give the run and the commit that the set comes from,
-and a manifest is generated there. Until then the figures of these notes are
-those of run signoff-03.
+The set was generated by run release-1.0. The stages up to ``6_final`` ran
+at commit 12796a9, and the ECO, the views and the sign-off at commit 85a8336.
+The manifest (``ohp_manifest.csv``) records commit 85a8336 with local changes
+in the work tree. It lists the files below, with the SHA-256 digest of each.
+
+===============  ===========================  ==========
+Deliverable      File                              Bytes
+===============  ===========================  ==========
+GDS              ``ohp.gds``                  69,938,350
+netlist          ``ohp.v``                     5,482,299
+LEF abstract     ``ohp.lef``                      89,171
+SPEF             ``ohp.spef``                 67,548,180
+Liberty SS       ``ohp_slow.lib``                494,555
+Liberty TT       ``ohp_typical.lib``             493,561
+Liberty FF       ``ohp_fast.lib``                493,068
+SDC capture SS   ``ohp_capture_slow.sdc``          5,623
+SDC capture TT   ``ohp_capture_typical.sdc``       5,608
+SDC capture FF   ``ohp_capture_fast.sdc``          5,609
+SDC func SS      ``ohp_func_slow.sdc``             8,745
+SDC func TT      ``ohp_func_typical.sdc``          8,729
+SDC func FF      ``ohp_func_fast.sdc``             8,745
+SDC shift SS     ``ohp_shift_slow.sdc``            5,256
+SDC shift TT     ``ohp_shift_typical.sdc``         5,241
+SDC shift FF     ``ohp_shift_fast.sdc``            5,242
+skew table       ``ohp_skew_realized.csv``         2,431
+clock table      ``ohp_clocks.csv``                1,465
+read-back table  ``ohp_readback.csv``              1,440
+summary          ``ohp_summary.rst``              10,768
+===============  ===========================  ==========
 
 12 Integrator's tasks
 =====================

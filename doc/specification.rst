@@ -513,17 +513,17 @@ flops at the same edge as the others.
 The core_clk insertion delay is at most 350 ps, scheduled offsets included,
 because the decoder and encoder share the clock across their edges. Skew
 among flops without a scheduled offset is at most 80 ps. The routed trees of
-run signoff-03 give the figures below at SS with extracted parasitics.
+run release-1.0 give the figures below at SS with extracted parasitics.
 
 ============  ====================  ==========  ==========
 Clock         Insertion delay       Skew        Limit
 ============  ====================  ==========  ==========
-``core_clk``  302.8 ps, offsets in  42.8 ps     350, 80 ps
-``hclk``      266.3 ps              22.4 ps     80 ps
+``core_clk``  304.1 ps, offsets in  42.8 ps     350, 80 ps
+``hclk``      265.8 ps              22.0 ps     80 ps
 ============  ====================  ==========  ==========
 
-The mean core_clk arrival at the registers is 261.6 ps at SS, 201.4 ps at TT
-and 168.5 ps at FF (run signoff-03). The port budgets of section 13 count
+The mean core_clk arrival at the registers is 262.5 ps at SS, 202.1 ps at TT
+and 169.0 ps at FF (run release-1.0). The port budgets of section 13 count
 from it, and the chip balances the neighbours' clock to it (Dietikon-OHP
 Integration Notes, section 2).
 
@@ -556,12 +556,12 @@ insertion delay and hold at FF.
 Registers on port paths take no offset. Every offset is realized in the
 routed tree within 15 ps at SS, and the hold that it costs at FF is repaired
 within the hold-buffer budget of section 13. The realized offsets of run
-signoff-03 are listed below.
+release-1.0 are listed below.
 
 =================  ========  ==========  ==================
 Group              Pins      Offset      Worst error at SS
 =================  ========  ==========  ==================
-``rowbuf_read``    8         -50 ps      +12.7 ps
+``rowbuf_read``    8         -50 ps      +13.2 ps
 ``queue_read``     2         -50 ps      -5.9 ps
 =================  ========  ==========  ==================
 
@@ -584,9 +584,8 @@ crossings of section 9. In shift and capture ``scan_clk`` drives both trees,
 so the same paths are ordinary paths of one clock and are timed for setup
 and hold. Every functional and scan port then has a budget of 2.0 ns each way
 against ``scan_clk``. Each mode has its own SDC (``constraints/ohp_func.sdc``,
-``ohp_shift.sdc`` and ``ohp_capture.sdc``). Run signoff-03 timed func and
-shift. The capture constraints were written after it and have not been run
-yet.
+``ohp_shift.sdc`` and ``ohp_capture.sdc``). Run release-1.0 timed all three
+modes.
 
 8 Resets
 ========
@@ -781,14 +780,14 @@ the bus are given in the Interface, sections 6.2 and 8.
 The core is a rectangle near 1.3:1, wider than tall, at 54% starting
 utilization. Utilization is counted as the synthesized standard-cell area,
 taps aside, plus the macro area over the core area. The outline is derived
-below from the netlist of run signoff-03 and is now fixed at these figures.
+below from the netlist of run release-1.0 and is now fixed at these figures.
 
 ================================  ==========================  ============
 Item                              Arithmetic                  Value
 ================================  ==========================  ============
 Row-buffer macros                 8 x 16.72 x 42.0            5,617.9 um2
 Queue macros                      2 x 8.36 x 42.0             702.2 um2
-Standard cells                    synthesis, run signoff-03   5,060.1 um2
+Standard cells                    synthesis, run release-1.0  5,060.1 um2
 Cells and macros                  5,060.1 + 6,320.2           11,380.3 um2
 Core area at 54%                  11,380.3 / 0.54             21,074.6 um2
 Width at 1.3:1                    sqrt(1.3 x 21,074.6)        165.52 um
@@ -797,13 +796,13 @@ Core on the site and row grid     3,065 sites x 472 rows      165.51 x 127.44 um
 Core area                         165.51 x 127.44             21,092.6 um2
 Utilization at floorplan          11,380.3 / 21,092.6         54.0%
 Die, 2.16 um margin on each side  169.83 x 131.76             aspect 1.289
-Utilization routed                cells and macros, taps in   61.1%
+Utilization routed                cells and macros, taps in   61.2%
 ================================  ==========================  ============
 
 The width is snapped to the 0.054 um site and the height to the 0.27 um row.
 The margin is a multiple of both the row height and the M4 pitch, so rows
 and macro pins share one grid from the die origin. The routed utilization
-is that of run signoff-03, with the clock trees and hold buffers placed.
+is that of run release-1.0, with the clock trees and hold buffers placed.
 
 The floorplan stage takes the outline as fixed. It prints the starting
 utilization of the netlist at that outline and stops when it lies outside
@@ -849,7 +848,7 @@ height (127.44 - 85.08 - 2 x 1.08 = 40.20 um) between the south band and the
 north strip, in proportion to the synthesized area of the units placed
 there. The monitor checks the corrected stream beside the regenerator and
 keeps its counters and TTI banks in the south, so its area counts half to
-each of those bands. The sizes below are those of run signoff-03, after the
+each of those bands. The sizes below are those of run release-1.0, after the
 block's origin is snapped to its grid.
 
 ===========  ==========  ====================================================================
@@ -899,8 +898,8 @@ each 256x32 macro, 32 mW for the ten. These macro figures are the power
 assumed for the static IR-drop analysis, not a power budget. The drop of the
 chip grid above M7 adds to the block's and is budgeted at the chip level.
 
-Run signoff-03 gave a worst static drop of 8.84 mV (1.26%) on VDD and
-8.34 mV (1.19%) on VSS at 81.3 mW, the workload's power at TT with the
+Run release-1.0 gave a worst static drop of 8.75 mV (1.25%) on VDD and
+8.36 mV (1.19%) on VSS at 81.3 mW, the workload's power at TT with the
 assumed macro power added. Of that, the macros' typical Liberty gives
 32.0 mW and the assumption adds 32 mW, 64.0 mW for the ten. Both power
 figures and the drop rest on the macros' typical view and are estimates.
@@ -911,7 +910,7 @@ figures and the drop rest on the macros' typical view and are estimates.
 The design is full scan. A project script replaces each flop with a scan
 flop (``SDFHx1``) of the same threshold voltage, because the flow's
 replacement fails on ASAP7, and eight chains are stitched by location after
-global placement. The chains of run signoff-03 hold all 8,568 scan flops.
+global placement. The chains of run release-1.0 hold all 8,568 scan flops.
 
 =========  ==========  ==========  ====================================================================
 Chain      Domain      Flops       Ports
@@ -991,34 +990,35 @@ The row-buffer select is taken from registered state (section 4), at one
 cycle of raw-row and egress latency, and the counter step is registered
 (section 3.2).
 
-The routed layout of run signoff-03 (``7_eco``), with parasitics extracted
+The routed layout of run release-1.0 (``7_eco``), with parasitics extracted
 from it and 5% OCV, gives the worst slack below. TNS is 0 in every mode and
-corner. The capture mode was not timed in that run.
+corner.
 
 =============  ==========  ==========  ==========
 Check          SS          TT          FF
 =============  ==========  ==========  ==========
-func setup     +56.2 ps    +140.0 ps   +173.7 ps
-func hold      +22.7 ps    +13.5 ps    +5.7 ps
-shift setup    +513.7 ps   +609.0 ps   +660.1 ps
-shift hold     +22.7 ps    +12.3 ps    +1.8 ps
+func setup     +54.4 ps    +137.7 ps   +174.3 ps
+func hold      +22.6 ps    +13.4 ps    +6.5 ps
+shift setup    +521.2 ps   +614.1 ps   +663.9 ps
+shift hold     +22.6 ps    +13.4 ps    +6.5 ps
+capture setup  +521.2 ps   +614.1 ps   +663.9 ps
+capture hold   +22.6 ps    +13.4 ps    +6.5 ps
 =============  ==========  ==========  ==========
 
 The other budgets of the table above stand as follows in the same run.
 
 =============================  ==================================  ========
-Figure                         signoff-03                          Budget
+Figure                         release-1.0                         Budget
 =============================  ==================================  ========
-core_clk insertion delay       302.8 ps                            350 ps
-Skew, flops without an offset  42.8 ps (core_clk), 22.4 ps (hclk)  80 ps
-Hold buffers                   6.43% (5,679 buffers)               8%
-SLVT cells                     3.3% (1,424 of 42,617)              35%
-Static IR drop                 8.84 mV VDD, 8.34 mV VSS            21 mV
+core_clk insertion delay       304.1 ps                            350 ps
+Skew, flops without an offset  42.8 ps (core_clk), 22.0 ps (hclk)  80 ps
+Hold buffers                   6.78% (6,008 buffers)               8%
+SLVT cells                     3.3% (1,424 of 42,946)              35%
+Static IR drop                 8.75 mV VDD, 8.36 mV VSS            21 mV
 =============================  ==================================  ========
 
-The shift-mode hold at FF passes by 1.8 ps, and three endpoints from input
-ports lie under 2 ps. Every figure that rests on a macro path is an estimate
-(section 6).
+The worst hold at FF is +6.5 ps in each of the three modes. Every figure
+that rests on a macro path is an estimate (section 6).
 
 14 Verification
 ===============
@@ -1101,7 +1101,7 @@ POSITIONS   Offset groups                    Acquisition, frames
 32          4                                6
 ==========  ===============================  ===================
 
-The synthesis and placement of run signoff-03 give the figures below with
+The synthesis and placement of run release-1.0 give the figures below with
 ``POSITIONS`` at 128. The placed counts are those of detailed placement,
 before the clock trees and hold repair.
 
@@ -1127,10 +1127,10 @@ The routed layout of the same run holds the figures below.
 =====================================  ====================================
 Figure                                 Value
 =====================================  ====================================
-Cells, buffers and ties included       42,618
+Cells, buffers and ties included       42,947
 Cells without buffers and ties         33,021
-Hold buffers                           5,679
-Standard-cell area                     6,437.9 um2
+Hold buffers                           6,008
+Standard-cell area                     6,461.8 um2
 SLVT cells                             1,424 (3.3%)
 =====================================  ====================================
 
