@@ -22,3 +22,4 @@ capture-01,7f0c7b5,capture-mode timing of the signoff-03 layout,513.7,0,+1.8 FF 
 handoff-01,7d07118,hand-off SDC read-back on the signoff-03 layout,,,,,,,,,,plain OpenSTA equals sign-off within 0.01 ps in func shift capture at SS TT FF once the clock gates' GCLK condition is dropped at run time
 hold-01,9cd77d4,hold buffers of signoff-03 by class,,,,,,,,,,scan shift 2696; core_clk/hclk pairs on scan_clk 1560; input ports 947; functional core_clk 476; 414.0 um2 6.43%
 eco-04,85a8336,ECO rounds with incremental route (release-1.0 build),54.4,0,+6.5 FF func/shift/capture (session),,0,,,,,7584 of 43086 nets routed (1900 for pin access); no DRT-1231; route 50 min 25 s; round 2 changed nothing
+release-1.0,12796a9 / 85a8336,make signoff from a clean clone (release 1.0),54.4,0,+6.5 FF func/shift/capture,,0,33021,,6461.9,61.2,SIGNOFF PASS 29 passed; --release at 5b53c15 30 passed (record 16/16); 4 h 4 min; read-back within 0.01 ps; hold buffers 6.78%

@@ -11,7 +11,8 @@ SRAM macros and an AHB-Lite register file on a 250 MHz fabric clock.
 ![Placed layout of ohp, coloured by unit](doc/images/ohp_place.png)
 
 The picture shows the placed database of run signoff-03 (`3_place.odb`,
-`make picture`). A register takes its unit from its name, and a logic cell
+`make picture`); run release-1.0 placed the block identically, with
+byte-identical placement reports. A register takes its unit from its name, and a logic cell
 takes the unit of most of the registers that its output reaches, or else of
 those that drive it. The eight row-buffer macros stand as four facing pairs
 in two columns, with the two queue macros between them at the north end. The
@@ -24,64 +25,90 @@ muxes and gates are dark grey, and tap cells are not drawn.
 
 ## Status
 
-The design is signed off. `make signoff SIGNOFF_ARGS=--record` in a fresh
-clone with an empty build folder built every stage from synthesis to the
-hand-off views and ended in `SIGNOFF PASS` with 29 groups passed and four
-not applicable (run signoff-03, flow files of commit 52e6b55, sign-off at
-commit df7af9e, 3 h 27 min). Every own check passes on `7_eco` and fails on
-its bad input. `signoff run --release` on that build passed as well
-(30 groups, commit c289900). `signoff/pending` is empty. The RTL is frozen at commit
-888b17f, with one change since and its reason (specification, section 16).
-Figures below come from the runs named, recorded in `runs/`.
+Release 1.0 is signed off. It is the commit that adds
+`runs/release-1.0.rst`, tagged `release-1.0`; its design, flow and
+constraints are those of commit 85a8336, from which the release run was
+made. `make signoff SIGNOFF_ARGS=--record
+VIEWS_RUN=release-1.0` in a fresh clone with an empty build folder built
+every stage from synthesis to the hand-off views and ended in `SIGNOFF PASS`
+with 29 groups passed and four not applicable, in all three modes (run
+release-1.0, `runs/release-1.0.rst`). The stages up to `6_final` ran at
+commit 12796a9 and the ECO stage, the views and sign-off at commit 85a8336,
+which changes none of the earlier stages' inputs. The ECO stage was started
+three times, and its record says why. Every own check passes on
+`7_eco` and fails on its bad input, and the hand-off SDC read back in plain
+OpenSTA agrees with sign-off in every mode and corner. `signoff run
+--release` on that build passed as well (30 groups, its record group 16 of
+16, commit 5b53c15). `signoff/pending`
+is empty. The RTL is frozen at commit 888b17f (specification, section 16).
+Figures below come from run release-1.0 unless another run is named.
 
 ![Routed layout, M4 to M7](doc/images/ohp_route.png)
 
-The picture shows M4 to M7 of the signoff-03 GDS (`make picture-route`).
+The picture shows M4 to M7 of the release-1.0 GDS (`make picture-route`).
 
 The targets of the requirements against what has been measured are listed
 below.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| core_clk setup, extracted, 5% OCV | no negative slack at 888.9 ps | func +56.2 ps SS, +140.0 TT, +173.7 FF; TNS 0 | signoff-03 |
-| Hold, functional mode | no negative slack | +22.7 ps SS, +13.5 TT, +5.7 FF | signoff-03 |
-| Shift mode (scan_clk) | no negative slack | setup +513.7 ps SS; hold +22.7 SS, +12.3 TT, +1.8 FF | signoff-03 |
-| Throughput | one word a cycle | 1000 words per 1000 cycles | signoff-03 bench |
+| core_clk setup, extracted, 5% OCV | no negative slack at 888.9 ps | func +54.4 ps SS, +137.7 TT, +174.3 FF; TNS 0 | release-1.0 |
+| Hold, every mode | no negative slack | func, shift and capture each +22.6 ps SS, +13.4 TT, +6.5 FF | release-1.0 |
+| Shift and capture modes (scan_clk) | no negative slack | setup +521.2 ps SS, +614.1 TT, +663.9 FF in both | release-1.0 |
+| Throughput | one word a cycle | 1000 words per 1000 cycles | release-1.0 bench |
 | Acquisition | ceil(128/POSITIONS) + 2 = 3 frames | within 3 frames at every tested offset | bench acquire |
-| Size | about 49,000 cells (plan) | 35,614 cells synthesised, 33,021 routed without buffers and ties, 42,618 with them; POSITIONS = 128, the maximum | signoff-03 |
+| Size | about 49,000 cells (plan) | 35,614 cells synthesised, 33,021 routed without buffers and ties, 42,947 with them; POSITIONS = 128, the maximum | release-1.0 |
 | SRAM macros | ten | eight 256x64 and two 256x32 | place-03 |
-| Outline | near 1.3:1 at 54% | 169.83 x 131.76 um die (22,377 um2), 1.289:1, 54.0% at floorplan, 61.1% routed | signoff-03 |
-| Signal layers | M1 to M7 | M2 to M7 routed, M8 and M9 unused | signoff-03 |
-| SLVT share | at most 35% of cells | 3.3% (1,424 of 42,617) | signoff-03 |
-| Insertion delay, skew | 350 ps, 80 ps | core_clk 302.8 ps with offsets, skew 42.8 ps; hclk skew 22.4 ps (SS, extracted) | signoff-03 |
-| Skew schedule realization | within 15 ps at SS | rowbuf_read within 12.7 ps, queue_read within 5.9 ps | signoff-03 |
-| Hold buffers | under 8% of cell area | 6.43% (5,679 buffers) | signoff-03 |
-| Clock slew | 60 ps | 48.8 ps at TT | signoff-03 |
-| Static IR drop | 3% a rail | 1.26% VDD, 1.19% VSS, macros from their typical view (estimate) | signoff-03 |
-| Power | IR drop at the workload's power plus 3.5 mW a 256x64 macro and 2 mW a 256x32 macro (specification, section 11) | 81.3 mW at TT with that addition, IR drop 1.26% VDD and 1.19% VSS. Macros 64.0 mW, of which 32.0 mW from their typical Liberty (estimate) | signoff-03 |
-| Router DRC, antennas, opens | none | 0, 0, 0 | signoff-03 |
-| DRC, LVS of the GDS | clean | DRC 0 on 48 of 238 windows; LVS 0 opens of 42,759 nets, 0 shorts | signoff-03 |
-| Equivalence, RTL comparison | proved | equiv 6 of 6; rtl 6 of 6 | signoff-03 |
-| Scan shift simulation | every chain | 8 chains of 947 to 1,936 flops, no error | signoff-03 |
-| Four-state reset simulation | no unknown control output | none in 400 cycles | signoff-03 |
-| RTL coverage | 90% lines and branches | 99.5% lines, 98.5% branches; measured again by every CI run | signoff-03 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; two survivors listed in runs/bench-01.rst | signoff-03 |
+| Outline | 22,400 um2 at most (locked), near 1.3:1 at 54% | 169.83 x 131.76 um die (22,377 um2), 1.289:1, frozen in `flow/floorplan.tcl`; 54.0% at floorplan, 61.2% routed | release-1.0 |
+| Signal layers | M1 to M7 | M2 to M7 routed, M8 and M9 unused | release-1.0 |
+| SLVT share | at most 35% of cells | 3.3% (1,424 of 42,946) | release-1.0 |
+| Insertion delay, skew | 350 ps, 80 ps | core_clk 304.1 ps with offsets, skew 42.8 ps; hclk skew 22.0 ps (SS, extracted) | release-1.0 |
+| Skew schedule realization | within 15 ps at SS | rowbuf_read within 13.2 ps, queue_read within 5.9 ps | release-1.0 |
+| Hold buffers | under 8% of cell area | 6.78% (6,008 buffers, 438.0 um2) | release-1.0 |
+| Clock slew | 60 ps | 47.4 ps at TT | release-1.0 |
+| Static IR drop | 3% a rail, with 3.5 mW a 256x64 and 2 mW a 256x32 macro assumed | 1.25% VDD (8.75 mV), 1.19% VSS at 81.3 mW: the workload's power at TT, of which the macros' typical Liberty gives 32.0 mW and the assumption adds 32 mW (estimate) | release-1.0 |
+| Router DRC, antennas, opens | none | 0, 0, 0 | release-1.0 |
+| DRC, LVS of the GDS | clean | DRC 0 (258 rules on 48 of 238 windows); LVS 0 opens of 43,088 nets, 0 shorts | release-1.0 |
+| Equivalence, RTL comparison | proved | equiv 6 of 6, rtl 6 of 6 | release-1.0 |
+| Scan shift simulation | every chain | 8 chains of 947 to 1,936 flops, no error | release-1.0 |
+| Four-state reset simulation | no unknown control output | none in 400 cycles | release-1.0 |
+| RTL coverage | 90% lines and branches | 99.5% lines, 98.5% branches; measured again by every CI run | release-1.0 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; two survivors listed in runs/bench-01.rst | release-1.0 |
+| Hand-off constraints | readable without the sign-off command | SDC per mode and corner with port delays as numbers; read back within 0.01 ps of sign-off | release-1.0 |
+
+Closed in this release:
+
+* The outline and the macro block are frozen in the floorplan scripts, and
+  the floorplan stops outside 50% to 56% starting utilization.
+* The capture mode has its SDC, is repaired by the ECO stage and is timed
+  at SS, TT and FF (runs capture-01, release-1.0).
+* Hold slack is at least +6.5 ps in every mode and corner (was +1.8 ps in
+  shift at FF, signoff-03). The ECO routes only the nets it changed and
+  those whose wiring could stop the router on DRT-1231, 7,584 of 43,086,
+  and a second round against the extraction changed nothing (run eco-04).
+* The tie-low net is renamed at the scan stitch, so `[frozen]` needs no
+  exception.
+* The hand-off SDC is self-contained and read back (run handoff-01).
 
 Open:
 
 * The macros have a typical view only, so their paths, power and IR drop
-  are estimates. Their 64.0 mW in the power figure is 32.0 mW from that
-  view plus the 32 mW that the specification, section 11, adds for the
-  IR-drop analysis.
-* The capture mode (scan_en low on scan_clk) has no SDC and is not timed.
-* Two mutants survive (runs/bench-01.rst).
-* Shift-mode hold at FF passes by 1.8 ps, with three endpoints from input
-  ports under 2 ps. The ECO's full reroute took up to 6 ps from the repair
-  session's estimate (run eco-03), so a change upstream of the ECO stage
-  can bring the miss back.
-* The ECO stage routes every signal net again (about an hour), since the
-  incremental route stopped on DRT-1231 (run eco-02).
+  are estimates.
 * The DRC deck ran on 48 of the die's 238 windows.
+* Hold buffers by class (run hold-01 on signoff-03, and release-1.0): scan
+  shift links 2,751, core_clk/hclk pairs under scan_clk 1,771, input ports
+  1,012, functional core_clk 474. Their causes are known, chains stitched
+  across clock-gate banks and the hclk tree 15 ps early under scan_clk, and
+  their fixes, chain order by clock gate and a delayed hclk tree, are not
+  applied: both change stages before routing, and the release run had
+  started from them.
+* Two mutants survive (runs/bench-01.rst).
+* The capture session of the ECO found 594 endpoints under its margin that
+  the shift session had left; the difference between the two sessions was
+  not traced (run eco-04).
+* With the kit's Liberty, plain OpenSTA passes no clock through a clock gate
+  whose `scan_en` is held at 1; the read-back uses a run-time copy without
+  that condition (integration notes, section 10.3).
 
 `runs/signoff.csv` is written by `signoff run --record` and committed as
 that command left it.
