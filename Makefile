@@ -10,8 +10,9 @@ OPENROAD := openroad -no_init -exit
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export RTL_FILES
 
-SETUP := flow/setup.tcl
-SDC   := constraints/ohp_func.sdc constraints/ohp_common.sdc
+SETUP    := flow/setup.tcl
+SCHEDULE := flow/skew_schedule.csv
+SDC      := constraints/ohp_func.sdc constraints/ohp_common.sdc
 
 # One stage: its log, and the log's tail on failure. A stage that reads the
 # SDC also fails on a constraint that matches nothing.
@@ -72,7 +73,7 @@ $(BUILD)/3_place_gp.odb: $(BUILD)/2_5_scan.odb flow/global_place.tcl $(SETUP) $(
 	$(call stage,$(OPENROAD) flow/global_place.tcl,3_1_global_place)
 	$(call sdc_matched,3_1_global_place)
 
-$(BUILD)/3_stitch.odb: $(BUILD)/3_place_gp.odb flow/scan_stitch.tcl $(SETUP) $(SDC)
+$(BUILD)/3_stitch.odb: $(BUILD)/3_place_gp.odb flow/scan_stitch.tcl $(SCHEDULE) $(SETUP) $(SDC)
 	$(call stage,$(OPENROAD) flow/scan_stitch.tcl,3_2_scan_stitch)
 	$(call sdc_matched,3_2_scan_stitch)
 
@@ -84,11 +85,13 @@ $(BUILD)/3_place.odb: $(BUILD)/3_stitch.odb flow/detail_place.tcl $(SETUP) $(SDC
 # Clock tree, routing and finishing
 # ----------------------------------------------------------------------------
 
-SCHEDULE := flow/skew_schedule.csv
+$(BUILD)/4_1_cts.odb: $(BUILD)/3_place.odb flow/cts.tcl $(SCHEDULE) $(SETUP) $(SDC)
+	$(call stage,$(OPENROAD) flow/cts.tcl,4_1_cts)
+	$(call sdc_matched,4_1_cts)
 
-$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb flow/cts.tcl $(SCHEDULE) $(SETUP) $(SDC)
-	$(call stage,$(OPENROAD) flow/cts.tcl,4_cts)
-	$(call sdc_matched,4_cts)
+$(BUILD)/4_cts.odb: $(BUILD)/4_1_cts.odb flow/cts_scan.tcl constraints/ohp_capture.sdc $(SETUP)
+	$(call stage,$(OPENROAD) flow/cts_scan.tcl,4_2_cts_scan)
+	$(call sdc_matched,4_2_cts_scan)
 
 $(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb flow/groute.tcl $(SETUP) $(SDC)
 	$(call stage,$(OPENROAD) flow/groute.tcl,5_1_grt)

@@ -16,6 +16,15 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # ----------------------------------------------------------------------------
+# Design rules
+# ----------------------------------------------------------------------------
+
+# Data slew and fanout are held inside the range that the kit characterizes
+# well, rather than at the Liberty's 320 ps edge (Specification, section 10.5)
+set_max_transition 160 [current_design]
+set_max_fanout     32  [current_design]
+
+# ----------------------------------------------------------------------------
 # On-chip variation
 # ----------------------------------------------------------------------------
 

@@ -104,20 +104,20 @@ set_output_delay {*}$bus_outside -min 0    $ahb_outputs
 # ----------------------------------------------------------------------------
 
 # The tester holds the scan ports in this mode, but the chains' ends are
-# functional registers: chains 0 to 6 run on core_clk and chain 7 on hclk.
-# Each port keeps a nominal 100 ps against its chain's clock.
-set core_scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]
-                                  scan_in[4] scan_in[5] scan_in[6]}]
-set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]
-                                  scan_out[4] scan_out[5] scan_out[6]}]
+# functional registers: chains 0 to 5 run on core_clk and chains 6 and 7 on
+# hclk. Each port keeps a nominal 100 ps against its chain's clock.
+set core_scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set bus_scan_inputs   [get_ports {scan_in[6] scan_in[7]}]
+set bus_scan_outputs  [get_ports {scan_out[6] scan_out[7]}]
 set_input_delay  {*}$core_outside -max 100 $core_scan_inputs
 set_input_delay  {*}$core_outside -min 0   $core_scan_inputs
 set_output_delay {*}$core_outside -max 100 $core_scan_outputs
 set_output_delay {*}$core_outside -min 0   $core_scan_outputs
-set_input_delay  {*}$bus_outside  -max 100 [get_ports {scan_in[7]}]
-set_input_delay  {*}$bus_outside  -min 0   [get_ports {scan_in[7]}]
-set_output_delay {*}$bus_outside  -max 100 [get_ports {scan_out[7]}]
-set_output_delay {*}$bus_outside  -min 0   [get_ports {scan_out[7]}]
+set_input_delay  {*}$bus_outside  -max 100 $bus_scan_inputs
+set_input_delay  {*}$bus_outside  -min 0   $bus_scan_inputs
+set_output_delay {*}$bus_outside  -max 100 $bus_scan_outputs
+set_output_delay {*}$bus_outside  -min 0   $bus_scan_outputs
 
 # ----------------------------------------------------------------------------
 # Crossings between core_clk and hclk

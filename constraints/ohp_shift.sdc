@@ -23,14 +23,17 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Both clock muxes pass scan_clk into the core_clk and hclk trees
 set_case_analysis 1 [get_ports scan_mode]
 
-# Flops take SI, and every clock gate is held open
-set_case_analysis 1 [get_ports scan_en]
-
 source constraints/ohp_common.sdc
 
-# Port delays count from the mean clock arrival at the registers
+# Port delays count from the mean clock arrival at the registers. The mean
+# is taken before scan_en is held at 1, since OpenSTA passes no rising edge
+# through the kit's ICG with its test enable at 1 and would leave the gated
+# flops out of it.
 source /opt/signoff/sdc.tcl
 set scan_outside [at_mean_arrival scan_clk]
+
+# Flops take SI, and every clock gate is held open
+set_case_analysis 1 [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
 # scan_clk: chains (south)

@@ -613,7 +613,7 @@ proc limit_slvt {} {
 }
 
 limit_slvt
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin 50 -repair_tns 100
 limit_slvt
 
 # Hold buffers stay within 7% of the cell area, a point short of the limit,
@@ -685,4 +685,4 @@ foreach corner $corners {
 limit_slvt
 report_design_area
 
-write_db $build_dir/4_cts.odb
+write_db $build_dir/4_1_cts.odb

@@ -35,6 +35,11 @@ foreach port {scan_en scan_mode} {
 # Repair
 # ----------------------------------------------------------------------------
 
+# A tie cell that drives distant pins puts a slow edge on them, which the
+# slew limit counts, so every tie load gets a tie cell of its own beside it
+repair_tie_fanout TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
+
 estimate_parasitics -placement
 repair_design
 

@@ -172,6 +172,26 @@ foreach corner $corners {
     read_spef -corner $corner $::env(ECO_SPEF)
 }
 
+# Reading the SPEF again drops the estimate of every net that it lacks,
+# and those are the nets that earlier sessions of the round changed. They
+# are estimated once more, since without their wire the capture session of
+# run eco-04 found 594 hold endpoints under its margin that the shift
+# session had left.
+if {[info exists ::env(ECO_NETS_IN)]} {
+    set file [open $::env(ECO_NETS_IN)]
+    set estimated 0
+    foreach name [split [string trim [read $file]] "\n"] {
+        set net [sta::find_net $name]
+        if {$name ne "" && $net ne "NULL"} {
+            est::estimate_parasitic_net $net
+            incr estimated
+        }
+    }
+    close $file
+    sta::delays_invalid
+    puts "ECO: $estimated nets changed earlier in the round estimated again"
+}
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------

@@ -92,7 +92,7 @@ detailed_placement
 route_incremental design
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin 50 -repair_tns 100
 
 # Hold buffers count against the same 7% of cell area as in the tree stage
 set block [ord::get_db_block]

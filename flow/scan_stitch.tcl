@@ -1,5 +1,5 @@
 # ============================================================================
-# scan_stitch.tcl          Eight scan chains stitched by location
+# scan_stitch.tcl          Eight scan chains stitched by clock-gate bank
 # ============================================================================
 
 source flow/setup.tcl
@@ -97,31 +97,41 @@ proc is_first_stage {inst own_domain} {
 }
 
 # ----------------------------------------------------------------------------
-# Order by location
+# Order by clock-gate bank
 # ----------------------------------------------------------------------------
 
-# Each chain runs north through the west half of its strip and back south
-# through the east half, in rows of 2.7 um taken in alternate directions,
-# so that it starts and ends beside the scan ports on the south edge
 proc location {inst} {
     lassign [$inst getLocation] x y
     return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
-proc serpentine {flops northward} {
-    set band 2.7
+# The flops of one bank in rows taken in alternate directions. The row
+# height follows the bank's density, so that a sparse bank is not crossed
+# in many thin rows. The corner to start from is the one nearest the tail
+# of the chain so far.
+proc serpentine {flops from} {
+    set xs [lmap inst $flops {lindex [location $inst] 0}]
+    set ys [lmap inst $flops {lindex [location $inst] 1}]
+    set x_min [tcl::mathfunc::min {*}$xs]
+    set x_max [tcl::mathfunc::max {*}$xs]
+    set y_min [tcl::mathfunc::min {*}$ys]
+    set y_max [tcl::mathfunc::max {*}$ys]
+    set spacing [expr {sqrt(($x_max - $x_min + 1.0) * ($y_max - $y_min + 1.0) / [llength $flops])}]
+    set band [expr {min(max($spacing, 1.08), 16.2)}]
+
+    lassign $from from_x from_y
+    set northward [expr {abs($from_y - $y_min) <= abs($from_y - $y_max)}]
+    set eastward  [expr {abs($from_x - $x_min) <= abs($from_x - $x_max)}]
+
     set keyed {}
-    foreach inst $flops {
-        lassign [location $inst] x y
-        set row [expr {int(floor($y / $band))}]
-        lappend keyed [list $row $x $inst]
+    foreach inst $flops x $xs y $ys {
+        lappend keyed [list [expr {int(floor(($y - $y_min) / $band))}] $x $inst]
     }
     set rows [lsort -integer -unique [lmap entry $keyed {lindex $entry 0}]]
     if {!$northward} {
         set rows [lreverse $rows]
     }
     set order {}
-    set eastward 1
     foreach row $rows {
         set members [lsearch -all -inline -index 0 -integer $keyed $row]
         set members [lsort -real -index 1 [expr {$eastward ? "-increasing" : "-decreasing"}] $members]
@@ -133,24 +143,93 @@ proc serpentine {flops northward} {
     return $order
 }
 
-proc chain_order {flops} {
-    set by_x [lsort -real -index 0 [lmap inst $flops {list [lindex [location $inst] 0] $inst}]]
-    set half [expr {[llength $by_x] / 2}]
-    set west [lmap entry [lrange $by_x 0 [expr {$half - 1}]] {lindex $entry 1}]
-    set east [lmap entry [lrange $by_x $half end] {lindex $entry 1}]
-    return [concat [serpentine $west 1] [serpentine $east 0]]
+proc centre {flops} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $flops {
+        lassign [location $inst] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    return [list [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]]
 }
 
-# Seven core_clk chains over seven strips from west to east, one hclk chain
-set core_by_x [lsort -real -index 0 [lmap inst $core_flops {list [lindex [location $inst] 0] $inst}]]
-set core_chains 7
-set chains {}
-for {set chain 0} {$chain < $core_chains} {incr chain} {
-    set first [expr {$chain * [llength $core_by_x] / $core_chains}]
-    set last  [expr {($chain + 1) * [llength $core_by_x] / $core_chains - 1}]
-    lappend chains [list core_clk [chain_order [lmap entry [lrange $core_by_x $first $last] {lindex $entry 1}]]]
+# A bank is the set of flops on one clock net: a clock gate's output, or
+# the clock mux's output for the free flops. The tree builder gives each
+# bank a tree of its own, so a chain that steps from one bank to another
+# meets the two trees' difference and its derate. Each chain therefore
+# takes the banks of its domain one after another, each bank in one run,
+# and the nearest bank comes next, starting beside the scan ports.
+proc domain_order {flops start} {
+    global scheduled
+    set banks [dict create]
+    foreach inst $flops {
+        if {[dict exists $scheduled [$inst getName]]} {
+            dict lappend banks [dict get $scheduled [$inst getName]] $inst
+        } else {
+            dict lappend banks [[[$inst findITerm CLK] getNet] getName] $inst
+        }
+    }
+    set order {}
+    set tail $start
+    while {[dict size $banks] > 0} {
+        set best ""
+        dict for {name members} $banks {
+            lassign [centre $members] x y
+            set distance [expr {abs($x - [lindex $tail 0]) + abs($y - [lindex $tail 1])}]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance $name]
+            }
+        }
+        set name [lindex $best 1]
+        set run [serpentine [dict get $banks $name] $tail]
+        set order [concat $order $run]
+        set tail [location [lindex $run end]]
+        dict unset banks $name
+    }
+    return $order
 }
-lappend chains [list hclk [chain_order $bus_flops]]
+
+# The domain's order cut into chains of equal length
+proc split_chains {clock order count} {
+    set chains {}
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set first [expr {$chain * [llength $order] / $count}]
+        set last  [expr {($chain + 1) * [llength $order] / $count - 1}]
+        lappend chains [list $clock [lrange $order $first $last]]
+    }
+    return $chains
+}
+
+# Flops with a scheduled clock offset leave their leaves for the offset's
+# buffers, so each group of the skew schedule is a bank of its own
+package require csv
+set scheduled [dict create]
+set file [open flow/skew_schedule.csv]
+gets $file
+while {[gets $file line] >= 0} {
+    if {[string trim $line] eq "" || [string match "#*" $line]} continue
+    lassign [csv::split $line] group query
+    foreach pin [eval $query] {
+        dict set scheduled [[[sta::sta_to_db_pin $pin] getInst] getName] "schedule $group"
+    }
+}
+close $file
+
+set sum_x 0.0
+set sum_y 0.0
+for {set index 0} {$index < 8} {incr index} {
+    lassign [[$block findBTerm "scan_in\[$index\]"] getFirstPinLocation] found x y
+    set sum_x [expr {$sum_x + [ord::dbu_to_microns $x]}]
+    set sum_y [expr {$sum_y + [ord::dbu_to_microns $y]}]
+}
+set ports [list [expr {$sum_x / 8}] [expr {$sum_y / 8}]]
+
+# Eight scan ports over 8,568 flops allow about 1,071 a chain: six chains
+# on core_clk and two on hclk, so that no chain crosses a domain and no
+# lockup latch is needed
+set chains [concat [split_chains core_clk [domain_order $core_flops $ports] 6] \
+                   [split_chains hclk [domain_order $bus_flops $ports] 2]]
 
 # ----------------------------------------------------------------------------
 # Stitch
@@ -158,18 +237,27 @@ lappend chains [list hclk [chain_order $bus_flops]]
 
 set tie_net [$block findNet scan_tie_low]
 set report [open $report_dir/3_scan_chains.rpt w]
-puts $report [format "%-6s %-9s %7s  %s" chain clock length "head ... tail"]
+puts $report [format "%-6s %-9s %7s %6s %10s  %s" chain clock length banks crossings "head ... tail"]
 
 set index 0
 foreach entry $chains {
     lassign $entry clock flops
 
-    # Move first stages off the tail to the head of the chain
+    # A first stage at the tail changes places with the nearest flop before
+    # it that is not one, which keeps the tail's bank in one run
     set own [expr {$clock eq "core_clk" ? $core_flops : $bus_flops}]
-    set moved 0
-    while {[is_first_stage [lindex $flops end] $own] && $moved < [llength $flops]} {
-        set flops [concat [lrange $flops end end] [lrange $flops 0 end-1]]
-        incr moved
+    set tail [expr {[llength $flops] - 1}]
+    if {[is_first_stage [lindex $flops $tail] $own]} {
+        set swap [expr {$tail - 1}]
+        while {$swap >= 0 && [is_first_stage [lindex $flops $swap] $own]} {
+            incr swap -1
+        }
+        if {$swap < 0} {
+            error "scan_stitch: chain $index holds only first stages"
+        }
+        set moved [lindex $flops $tail]
+        lset flops $tail [lindex $flops $swap]
+        lset flops $swap $moved
     }
 
     set scan_in  [$block findBTerm "scan_in\[$index\]"]
@@ -202,8 +290,19 @@ foreach entry $chains {
         puts "scan_stitch: tie-low net [$scan_out getName] renamed [$tie getName]"
     }
 
-    puts $report [format "%-6d %-9s %7d  %s ... %s" $index $clock [llength $flops] \
-        [[lindex $flops 0] getName] [[lindex $flops end] getName]]
+    set crossings 0
+    set banks [dict create]
+    set previous_bank ""
+    foreach inst $flops {
+        set bank [[[$inst findITerm CLK] getNet] getName]
+        if {$previous_bank ne "" && $bank ne $previous_bank} {
+            incr crossings
+        }
+        dict set banks $bank 1
+        set previous_bank $bank
+    }
+    puts $report [format "%-6d %-9s %7d %6d %10d  %s ... %s" $index $clock [llength $flops] \
+        [dict size $banks] $crossings [[lindex $flops 0] getName] [[lindex $flops end] getName]]
     incr index
 }
 close $report

@@ -3,6 +3,7 @@
 # check_floorplan.py       Floorplan and scan targets of a placed ohp
 # ============================================================================
 
+import math
 import os
 import re
 import sys
@@ -28,7 +29,8 @@ UTILIZATION = (0.54, 0.03)
 ASPECT = (1.3, 0.1)
 ORIENTATIONS = {"R0", "MY"}
 TOP_ROUTING_LAYER = "M7"
-CHAIN_CLOCKS = {"core_clk": 7, "hclk": 1}
+CHAIN_CLOCKS = {"core_clk": 6, "hclk": 2}
+CHAIN_MARGIN = 5  # percent over an even share
 
 # Port name, edge and layer, first match wins
 SIDES = [
@@ -317,13 +319,17 @@ def check_chains(checks, block):
 
     chained = set()
     per_clock = {}
-    for index in range(8):
+    lengths = []
+    chain_banks = []
+    chain_count = sum(CHAIN_CLOCKS.values())
+    for index in range(chain_count):
         start = block.findBTerm(f"scan_in[{index}]")
         end = f"scan_out[{index}]"
         if start is None or start.getNet() is None:
             checks.item("scan chain", False, f"{index}: scan_in[{index}] drives nothing")
             continue
         net, length, clocks, problem, tail = start.getNet(), 0, set(), "", None
+        banks = []
         while True:
             flops, ports = scan_loads(net, set())
             if end in ports and not flops:
@@ -337,6 +343,8 @@ def check_chains(checks, block):
                 break
             chained.add(flop.getName())
             clocks.add(domains.get(flop.getName()))
+            clock_net = flop.findITerm("CLK").getNet()
+            banks.append(clock_net.getName() if clock_net else None)
             tail = flop
             length += 1
             net = flop.findITerm("QN").getNet()
@@ -350,12 +358,37 @@ def check_chains(checks, block):
             problem = f"ends on a synchronizer's first stage, {tail.getName()}"
         if clock:
             per_clock[clock] = per_clock.get(clock, 0) + 1
+        lengths.append(length)
+        chain_banks.append(banks)
         checks.item("scan chain", not problem, f"{index}: {length} flops on {clock}" + (f", {problem}" if problem else ""))
 
     checks.item("scan clocks", per_clock == CHAIN_CLOCKS,
                 ", ".join(f"{count} on {clock}" for clock, count in sorted(per_clock.items())) + f", target {CHAIN_CLOCKS}")
     loose = len(scan_flops) - len(chained)
     checks.item("full scan", loose == 0, f"{len(chained)} of {len(scan_flops)} scan flops in a chain")
+
+    # Chain balance
+    share = math.ceil(len(scan_flops) / chain_count)
+    limit = share * (100 + CHAIN_MARGIN) // 100
+    longest = max(lengths, default=0)
+    checks.item("scan balance", longest <= limit,
+                f"longest {longest} flops, limit {limit} ({share} + {CHAIN_MARGIN}%)")
+
+    # Each bank in one run per chain
+    crossings = 0
+    reentered = []
+    for index, banks in enumerate(chain_banks):
+        left = set()
+        for previous, bank in zip(banks, banks[1:]):
+            if bank == previous:
+                continue
+            crossings += 1
+            left.add(previous)
+            if bank in left and (index, bank) not in reentered:
+                reentered.append((index, bank))
+    checks.item("scan banks", not reentered,
+                f"{crossings} crossings, {len(reentered)} banks re-entered"
+                + (f", first {reentered[0][1]} in chain {reentered[0][0]}" if reentered else ""))
 
 
 # ----------------------------------------------------------------------------

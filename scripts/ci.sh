@@ -39,6 +39,16 @@ step place make ci-place
 step early signoff run signoff/ohp.toml --early build/ohp/3_place.odb --out build/signoff-ci/early
 step floorplan python3 scripts/check_floorplan.py build/ohp/3_place.odb
 
+# Chain 0 with two banks re-entered must fail the bank item
+floorplan_bad() {
+    ln -sf ../ohp/2_1_floorplan.odb build/ci/2_1_floorplan.odb
+    DAMAGE_IN=build/ohp/3_place.odb DAMAGE_OUT=build/ci/3_place_bank.odb \
+        openroad -no_init -exit tests/cases/damage_bank.tcl || return 1
+    ! python3 scripts/check_floorplan.py build/ci/3_place_bank.odb 2>&1 | tee build/ci/check_floorplan_bad.rpt || return 1
+    grep '^FAIL  scan banks' build/ci/check_floorplan_bad.rpt
+}
+step floorplan-bad floorplan_bad
+
 # ----------------------------------------------------------------------------
 # Documents
 # ----------------------------------------------------------------------------

@@ -43,6 +43,10 @@ sdc  = ["constraints/ohp_capture.sdc"]
 # Ports beyond the locked budgets
 # ----------------------------------------------------------------------------
 
+[timing]                           # data slew and fanout of the SDC (Specification, section 10.5)
+max_slew_ns = 0.160
+max_fanout  = 32
+
 [[timing.port]]                    # every port: driver and load of the neighbours
 name    = ["*"]
 driver  = "BUFx4_ASAP7_75t_L"
