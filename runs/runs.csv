@@ -23,3 +23,5 @@ handoff-01,7d07118,hand-off SDC read-back on the signoff-03 layout,,,,,,,,,,plai
 hold-01,9cd77d4,hold buffers of signoff-03 by class,,,,,,,,,,scan shift 2696; core_clk/hclk pairs on scan_clk 1560; input ports 947; functional core_clk 476; 414.0 um2 6.43%
 eco-04,85a8336,ECO rounds with incremental route (release-1.0 build),54.4,0,+6.5 FF func/shift/capture (session),,0,,,,,7584 of 43086 nets routed (1900 for pin access); no DRT-1231; route 50 min 25 s; round 2 changed nothing
 release-1.0,12796a9 / 85a8336,make signoff from a clean clone (release 1.0),54.4,0,+6.5 FF func/shift/capture,,0,33021,,6461.9,61.2,SIGNOFF PASS 29 passed; --release at 5b53c15 30 passed (record 16/16); 4 h 4 min; read-back within 0.01 ps; hold buffers 6.78%
+cts-04,d125cb6 (trial; see record),clock trees (trial on the release-1.0 global placement),10.0,0,+5.1 FF (estimate),,,,,,,chains by bank 50 crossings; tree-stage hold buffers 1379 against 2817; scan_clk delay of one BUFx2 halves the capture hold deficit; fanout chains cost setup; rx offset clusters did not settle
+eco-05,e5e11ec,replay of eco-04 round 1 shift and capture sessions,,,+3.1 FF shift replay after fix (-20.5 before),,,,,,,594 capture endpoints: 529 from nets changed earlier timed without wire and 65 from the shift reference taken with the gates closed
