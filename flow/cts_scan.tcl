@@ -155,7 +155,16 @@ if {$stages > 0} {
     set chain [build_delay $stages $last]
     detailed_placement
     estimate_parasitics -placement
+
+    # Supplies before dont_touch, since global_connect skips a cell that is
+    # dont_touch (ODB-0383) and later stages would leave it unpowered
+    global_connect
     foreach {inst net} $chain {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                error "cts_scan: [$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
+            }
+        }
         $inst setPlacementStatus FIRM
         $inst setDoNotTouch 1
         $net setDoNotTouch 1
