@@ -14,7 +14,7 @@ east, and the companion, the fabric, the clocks and the tester reach it from
 the south.
 
 Each figure below names the run that produced it. The figures of run
-release-1.0 come from its sign-off report, its own checks and the views that
+release-1.1 come from its sign-off report, its own checks and the views that
 ``make views`` wrote in that run.
 
 2 Clocks
@@ -25,25 +25,25 @@ release-1.0 come from its sign-off report, its own checks and the views that
 
 The block takes three clocks and generates none. The mean arrival of each
 clock at the block's registers, measured from the clock pin with extracted
-parasitics, is given below (run release-1.0).
+parasitics, is given below (run release-1.1).
 
 ============  =========  ==================  =========  =========  =========
 Clock         Frequency  Mode                SS         TT         FF
 ============  =========  ==================  =========  =========  =========
-``core_clk``  1.125 GHz  functional          262.5 ps   202.1 ps   169.0 ps
-``hclk``      250 MHz    functional          235.7 ps   181.2 ps   150.9 ps
-``scan_clk``  100 MHz    shift and capture   301.9 ps   228.2 ps   187.9 ps
+``core_clk``  1.125 GHz  functional          272.0 ps   208.5 ps   174.0 ps
+``hclk``      250 MHz    functional          244.7 ps   188.0 ps   156.5 ps
+``scan_clk``  100 MHz    shift and capture   314.8 ps   237.3 ps   195.0 ps
 ============  =========  ==================  =========  =========  =========
 
-The spread of the arrivals at SS is given below (run release-1.0). The macros
+The spread of the arrivals at SS is given below (run release-1.1). The macros
 of the skew schedule take their clock 50 ps early on purpose, so they fall
 outside the spread of the flops.
 
 ============  ==========================  ============  =============
 Clock         Registers                   Earliest      Latest
 ============  ==========================  ============  =============
-``core_clk``  6,632 flops without offset  261.3 ps      304.1 ps
-``hclk``      1,936 flops                 243.8 ps      265.8 ps
+``core_clk``  6,632 flops without offset  254.4 ps      315.9 ps
+``hclk``      1,936 flops                 252.3 ps      276.4 ps
 ============  ==========================  ============  =============
 
 The core_clk insertion delay is at most 350 ps, scheduled offsets included.
@@ -69,8 +69,8 @@ Clock         Registers to balance against the block's mean arrival
 
 A difference between the chip's arrival and the block's mean comes out of
 the budget of the port on one side and adds to it on the other. The block's
-own port registers lie within 22.4 ps of its mean core_clk arrival at FF
-(run release-1.0). ``hclk`` and ``scan_clk`` are asynchronous to
+own port registers lie within 19.7 ps of its mean core_clk arrival at FF
+(run release-1.1). ``hclk`` and ``scan_clk`` are asynchronous to
 ``core_clk``, and the chip needs no phase relation between them.
 
 3 Port budgets
@@ -94,8 +94,8 @@ North  decoder corrections     core_clk  580 ps                      284 ps
 East   encoder egress          core_clk                400 ps        464 ps
 South  companion               core_clk  450 ps        450 ps        414 ps
 South  AHB-Lite and ``irq``    hclk      2.0 ns        2.0 ns        1,880 ps
-South  scan, chains 0 to 6     core_clk  100 ps        100 ps        nominal
-South  scan, chain 7           hclk      100 ps        100 ps        nominal
+South  scan, chains 0 to 5     core_clk  100 ps        100 ps        nominal
+South  scan, chains 6 and 7    hclk      100 ps        100 ps        nominal
 South  ``core_rst_n``          none      asynchronous                888.9 ps
 =====  ======================  ========  ============  ============  =============
 
@@ -138,7 +138,7 @@ Each interface sits on the edge that faces its neighbour, with its pins in
 bus order, lowest bit first. The pins are 0.24 x 0.024 um on M4 at the
 west and east edges and 0.024 x 0.24 um on M5 at the north and south edges,
 on the 0.048 um track grid. The 568 signal pins are placed as listed below,
-with coordinates from the die's lower left corner (LEF of run release-1.0).
+with coordinates from the die's lower left corner (LEF of run release-1.1).
 
 =====  =====  ==============================================  ====  ========================
 Edge   Layer  Interfaces                                      Pins  Span (um)
@@ -198,7 +198,9 @@ x 4.16 um. The chip grid on M8 and M9 must land on every one of them.
 The block's share of the static drop is 3% of 0.7 V, 21 mV on each rail,
 measured from its M7 pins. The drop of the chip grid above M7 adds to it and
 is the chip's to budget. Run release-1.0 gave the figures below from the
-power of the workload run.
+power of the workload run. Run release-1.1 gave no drop, because the supply
+pins of the delay buffer on the ``scan_clk`` input of the ``hclk`` clock mux
+(``scan_clock_delay_1``, a ``BUFx2``) are on no supply net in its database.
 
 ========  ===========  =======
 Rail      Worst drop   Share
@@ -207,9 +209,9 @@ VDD       8.75 mV      1.25%
 VSS       8.36 mV      1.19%
 ========  ===========  =======
 
-The power of that run was 81.3 mW, of which the macros drew 64.0 mW. Both
-figures rest on the macros' typical Liberty, so they and the drop are
-estimates.
+The power of run release-1.1 was 81.5 mW, of which the macros drew
+63.9 mW, against 81.3 mW and 64.0 mW in run release-1.0. These figures rest
+on the macros' typical Liberty, so they and the drop are estimates.
 
 6 Modes
 =======
@@ -231,18 +233,18 @@ check. In the shift and capture modes one clock drives both trees, so those
 paths are ordinary paths of ``scan_clk`` and are timed for setup and hold.
 The flops take their scan input in shift and their D input in capture.
 
-Run release-1.0 timed the three modes at SS, TT and FF with extracted
+Run release-1.1 timed the three modes at SS, TT and FF with extracted
 parasitics and 5% OCV. The worst slack of each mode is listed below.
 
 =============  ==========  ==========  ==========
 Check          SS          TT          FF
 =============  ==========  ==========  ==========
-func setup     +54.4 ps    +137.7 ps   +174.3 ps
-func hold      +22.6 ps    +13.4 ps    +6.5 ps
-shift setup    +521.2 ps   +614.1 ps   +663.9 ps
-shift hold     +22.6 ps    +13.4 ps    +6.5 ps
-capture setup  +521.2 ps   +614.1 ps   +663.9 ps
-capture hold   +22.6 ps    +13.4 ps    +6.5 ps
+func setup     +60.9 ps    +122.6 ps   +157.7 ps
+func hold      +27.8 ps    +14.5 ps    +6.9 ps
+shift setup    +507.0 ps   +603.8 ps   +656.0 ps
+shift hold     +24.5 ps    +14.5 ps    +6.9 ps
+capture setup  +507.0 ps   +603.8 ps   +656.0 ps
+capture hold   +24.5 ps    +14.5 ps    +6.9 ps
 =============  ==========  ==========  ==========
 
 The worst paths of the shift and capture modes are the same, so their
@@ -252,26 +254,27 @@ figures are equal.
 =============
 
 The block is full scan with 8,568 scan flops (``SDFHx1``) on eight chains,
-stitched by location. Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``,
-and no chain crosses between the two clock domains. The chain lengths are
-listed below (run release-1.0).
+each ordered by clock-gate bank (Dietikon-OHP Specification, section 12).
+Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``, and no chain crosses
+between the two clock domains. The chain lengths are listed below (run
+release-1.1).
 
 =========  ============  ======
 Chain      Domain        Flops
 =========  ============  ======
-0          ``core_clk``  947
-1          ``core_clk``  947
-2          ``core_clk``  948
-3          ``core_clk``  947
-4          ``core_clk``  948
-5          ``core_clk``  947
-6          ``core_clk``  948
-7          ``hclk``      1,936
+0          ``core_clk``  1,105
+1          ``core_clk``  1,105
+2          ``core_clk``  1,106
+3          ``core_clk``  1,105
+4          ``core_clk``  1,105
+5          ``core_clk``  1,106
+6          ``hclk``      968
+7          ``hclk``      968
 =========  ============  ======
 
-The chain order is that of the hand-off netlist. Every chain shifted a
-pseudo-random pattern without error in the scan shift simulation of run
-release-1.0.
+A shift of 1,106 cycles loads every chain. The chain order is that of the
+hand-off netlist. Every chain shifted a pseudo-random pattern without error
+in the scan shift simulation of run release-1.1.
 
 8 Resets
 ========
@@ -389,7 +392,7 @@ The clock-gate cells (``ICGx*``) of the kit's Liberty carry the condition
 unconditioned arc and passes no rising edge through any clock gate, without
 a warning. With the Liberty as issued, 5,731 of the 8,588 register clock
 pins on ``scan_clk`` are then left untimed in the shift mode (run
-release-1.0). To time the shift mode as sign-off does, read the clock-gate
+release-1.1). To time the shift mode as sign-off does, read the clock-gate
 cells from a copy of the sequential Liberty without that condition on the
 GCLK arc, as the read-back does. The functional and capture modes hold
 ``scan_en`` at 0 and are not affected.
@@ -422,9 +425,10 @@ Summary                the block's sign-off figures
 Manifest               the files of the set with their sizes and SHA-256 digests
 =====================  ============================================================
 
-The set was generated by run release-1.0. The stages up to ``6_final`` ran
-at commit 12796a9, and the ECO, the views and the sign-off at commit 85a8336.
-The manifest (``ohp_manifest.csv``) records commit 85a8336 with local changes
+The set was generated by run release-1.1, which ran every stage from a clean
+checkout at commit 202d516. Its sign-off failed the grid and IR-drop checks
+on the delay buffer of section 5.2 and passed every other check that applies.
+The manifest (``ohp_manifest.csv``) records commit 202d516 with local changes
 in the work tree. The only one was ``runs/signoff.csv``, which the sign-off
 run itself had rewritten before the manifest was written. The manifest lists
 the files below, with the SHA-256 digest of each.
@@ -432,26 +436,26 @@ the files below, with the SHA-256 digest of each.
 ===============  ===========================  ==========
 Deliverable      File                              Bytes
 ===============  ===========================  ==========
-GDS              ``ohp.gds``                  69,938,350
-netlist          ``ohp.v``                     5,482,299
+GDS              ``ohp.gds``                  71,061,598
+netlist          ``ohp.v``                     5,442,153
 LEF abstract     ``ohp.lef``                      89,171
-SPEF             ``ohp.spef``                 67,548,180
-Liberty SS       ``ohp_slow.lib``                494,555
-Liberty TT       ``ohp_typical.lib``             493,561
-Liberty FF       ``ohp_fast.lib``                493,068
-SDC capture SS   ``ohp_capture_slow.sdc``          5,623
-SDC capture TT   ``ohp_capture_typical.sdc``       5,608
-SDC capture FF   ``ohp_capture_fast.sdc``          5,609
-SDC func SS      ``ohp_func_slow.sdc``             8,745
-SDC func TT      ``ohp_func_typical.sdc``          8,729
-SDC func FF      ``ohp_func_fast.sdc``             8,745
-SDC shift SS     ``ohp_shift_slow.sdc``            5,256
-SDC shift TT     ``ohp_shift_typical.sdc``         5,241
-SDC shift FF     ``ohp_shift_fast.sdc``            5,242
-skew table       ``ohp_skew_realized.csv``         2,431
-clock table      ``ohp_clocks.csv``                1,465
+SPEF             ``ohp.spef``                 69,452,796
+Liberty SS       ``ohp_slow.lib``                494,637
+Liberty TT       ``ohp_typical.lib``             493,586
+Liberty FF       ``ohp_fast.lib``                493,064
+SDC capture SS   ``ohp_capture_slow.sdc``          6,033
+SDC capture TT   ``ohp_capture_typical.sdc``       6,008
+SDC capture FF   ``ohp_capture_fast.sdc``          6,027
+SDC func SS      ``ohp_func_slow.sdc``             9,142
+SDC func TT      ``ohp_func_typical.sdc``          9,165
+SDC func FF      ``ohp_func_fast.sdc``             9,123
+SDC shift SS     ``ohp_shift_slow.sdc``            5,893
+SDC shift TT     ``ohp_shift_typical.sdc``         5,868
+SDC shift FF     ``ohp_shift_fast.sdc``            5,887
+skew table       ``ohp_skew_realized.csv``         2,430
+clock table      ``ohp_clocks.csv``                1,421
 read-back table  ``ohp_readback.csv``              1,440
-summary          ``ohp_summary.rst``              10,768
+summary          ``ohp_summary.rst``              10,831
 ===============  ===========================  ==========
 
 12 Integrator's tasks

@@ -30,7 +30,7 @@ Port            Dir  Width  Clock           Budget      Meaning
 ``core_rst_n``  in   1      none            async       core reset, active low
 ``scan_mode``   in   1                      static      selects ``scan_clk`` for both domains
 ``scan_en``     in   1                      static      shifts the chains and opens every clock gate
-``scan_in``     in   8      core_clk, hclk  in 100 ps   chains 0 to 6 on core_clk, chain 7 on hclk
+``scan_in``     in   8      core_clk, hclk  in 100 ps   chains 0 to 5 on core_clk, 6 and 7 on hclk
 ``scan_out``    out  8      core_clk, hclk  out 100 ps  chain outputs, tied low in the RTL
 ==============  ===  =====  ==============  ==========  ==============================================
 

@@ -510,20 +510,33 @@ counter banks, and the register file's write banks. Each domain's reset is
 ORed into every gate enable of that domain, so a reset reaches the gated
 flops at the same edge as the others.
 
+In shift and capture one input buffer on ``scan_clk`` feeds both clock
+muxes, and the two trees share nothing below it. The hclk tree, with 1,936
+registers against 6,632, is the faster of the two, so every path from an
+hclk register into a core_clk register would need hold buffers in those
+modes. A buffer chain on the hclk mux's ``scan_clk`` input delays the hclk
+tree in shift and capture and leaves its functional path as it is. Since
+the derate of the unshared tree stays on the paths in both directions, the
+chain is chosen by the summed hold deficit of the capture mode at FF, not by
+the two trees' mean arrivals. In run release-1.1 one ``BUFx2`` was chosen.
+It moved the hclk tree from 200.4 ps to 211.7 ps at FF, against 220.1 ps
+for the core_clk tree, and the capture mode's hold deficit at FF fell from
+6,887 ps to 478 ps at the tree stage (``flow/cts_scan.tcl``).
+
 The core_clk insertion delay is at most 350 ps, scheduled offsets included,
 because the decoder and encoder share the clock across their edges. Skew
 among flops without a scheduled offset is at most 80 ps. The routed trees of
-run release-1.0 give the figures below at SS with extracted parasitics.
+run release-1.1 give the figures below at SS with extracted parasitics.
 
 ============  ====================  ==========  ==========
 Clock         Insertion delay       Skew        Limit
 ============  ====================  ==========  ==========
-``core_clk``  304.1 ps, offsets in  42.8 ps     350, 80 ps
-``hclk``      265.8 ps              22.0 ps     80 ps
+``core_clk``  315.9 ps, offsets in  61.5 ps     350, 80 ps
+``hclk``      276.4 ps              24.1 ps     80 ps
 ============  ====================  ==========  ==========
 
-The mean core_clk arrival at the registers is 262.5 ps at SS, 202.1 ps at TT
-and 169.0 ps at FF (run release-1.0). The port budgets of section 13 count
+The mean core_clk arrival at the registers is 272.0 ps at SS, 208.5 ps at TT
+and 174.0 ps at FF (run release-1.1). The port budgets of section 13 count
 from it, and the chip balances the neighbours' clock to it (Dietikon-OHP
 Integration Notes, section 2).
 
@@ -535,13 +548,14 @@ by the clock-tree stage and by the offset check. Each row names a path
 group, its clock pins by query, the offset and the reason. The offsets below
 are set from the placed timing of run place-01.
 
-=================  ==============================  ========  ========
-Group              Clock pins                      Offset    Status
-=================  ==============================  ========  ========
-``rowbuf_read``    the eight 256x64 macros         -50 ps    applied
-``queue_read``     the two 256x32 macros           -50 ps    applied
-``merge_loop``     merge registers of both lanes   none      left out
-=================  ==============================  ========  ========
+=================  ===================================  ========  ========
+Group              Clock pins                           Offset    Status
+=================  ===================================  ========  ========
+``rowbuf_read``    the eight 256x64 macros              -50 ps    applied
+``queue_read``     the two 256x32 macros                -50 ps    applied
+``rx_capture``     the 129 rx_data capture registers    -20 ps    left out
+``merge_loop``     merge registers of both lanes        none      left out
+=================  ===================================  ========  ========
 
 The macro offsets are applied for hold. An early macro clock covers the
 macros' 50 ps input hold at FF, which would otherwise need about five hold
@@ -553,16 +567,26 @@ The merge-loop offset is left out. The merge registers have 247 ps of setup
 slack at placement, so a late clock on them buys nothing and would cost
 insertion delay and hold at FF.
 
-Registers on port paths take no offset. Every offset is realized in the
-routed tree within 15 ps at SS, and the hold that it costs at FF is repaired
-within the hold-buffer budget of section 13. The realized offsets of run
-release-1.0 are listed below.
+The ``rx_capture`` offset was meant for the input hold of ``rx_data``. Its
+minimum input delay is 0 ps from the mean arrival, and sign-off takes that
+reference early and the capture register late, about 39 ps at FF before any
+hold buffer. The 129 registers hang on some 34 leaf nets, so the offset
+took 34 clusters of buffers, and these never settled. Each round of hanging
+them again moved the tree nets that the macros hang on, and the macro
+offsets ended 25 to 28 ps off their targets at the tree stage (run cts-04
+and the first start of run release-1.1). The offset is left out, so the
+registers on port paths take no offset, and the ``rx_data`` inputs keep
+their hold buffers.
+
+Every offset is realized in the routed tree within 15 ps at SS, and the hold
+that it costs at FF is repaired within the hold-buffer budget of section 13.
+The realized offsets of run release-1.1 are listed below.
 
 =================  ========  ==========  ==================
 Group              Pins      Offset      Worst error at SS
 =================  ========  ==========  ==================
-``rowbuf_read``    8         -50 ps      +13.2 ps
-``queue_read``     2         -50 ps      -5.9 ps
+``rowbuf_read``    8         -50 ps      +9.1 ps
+``queue_read``     2         -50 ps      -4.7 ps
 =================  ========  ==========  ==================
 
 7.3 Modes
@@ -875,6 +899,34 @@ on the west and east edges and on M5 on the north and south edges, grouped
 in bus order (Dietikon-OHP Integration Notes, section 4). The floorplan and
 placement scripts find objects by query.
 
+10.5 Slew and fanout
+--------------------
+
+The kit's Liberty allows a transition of 320 ps on every pin, the last point
+of its input-slew tables (5 to 320 ps). Data nets are held to 160 ps, the
+tables' next point, so that every delay is read inside a table and not at
+its edge. That is 18% of the core_clk period. The fanout limit follows from
+it. At SS a ``BUFx4`` reaches 160 ps at about 52 fF, and one load, an x1
+input of about 0.55 fF with its share of wire, comes to about 1.5 fF, so a
+mid-size driver carries 32 loads within the slew limit. The table below
+gives the limits.
+
+=============  ========  ==========================================
+Limit          Value     Applies to
+=============  ========  ==========================================
+Transition     160 ps    every pin of the block, in every mode
+Fanout         32        every net of the block, in every mode
+Clock slew     60 ps     register clock pins at TT (section 7.1)
+=============  ========  ==========================================
+
+Both limits stand in the SDC, and sign-off holds the design to them. The
+flow repairs to them from detail placement on. Each tie load gets a tie cell
+of its own beside it, because a tie cell that drives distant pins puts a
+slow edge on them. Run release-1.1 gives a worst data slew of 159.5 ps at
+SS, on a buffer of the row-buffer macros' clock offset, 130.5 ps at TT and
+123.4 ps at FF in every mode, and a worst fanout of 32. Release 1.0 had
+318.8 ps at FF and a net of 122 loads.
+
 11 Power grid
 =============
 
@@ -909,15 +961,34 @@ figures and the drop rest on the macros' typical view and are estimates.
 
 The design is full scan. A project script replaces each flop with a scan
 flop (``SDFHx1``) of the same threshold voltage, because the flow's
-replacement fails on ASAP7, and eight chains are stitched by location after
-global placement. The chains of run release-1.0 hold all 8,568 scan flops.
+replacement fails on ASAP7. Eight chains are stitched after global
+placement, six on core_clk and two on hclk, so that no chain crosses a
+domain and none needs a lockup latch. Eight ports over 8,568 flops allow
+1,071 flops a chain. The chains are listed below.
 
-=========  ==========  ==========  ====================================================================
-Chain      Domain      Flops       Ports
-=========  ==========  ==========  ====================================================================
-0 to 6     core_clk    947 or 948  ``scan_in[0]`` to ``scan_in[6]``, ``scan_out[0]`` to ``scan_out[6]``
-7          hclk        1,936       ``scan_in[7]``, ``scan_out[7]``
-=========  ==========  ==========  ====================================================================
+=========  ==========  ==============  ==================================================================================
+Chain      Domain      Flops           Ports
+=========  ==========  ==============  ==================================================================================
+0 to 5     core_clk    1,105 or 1,106  ``scan_in[0]`` to ``scan_in[5]``, ``scan_out[0]`` to ``scan_out[5]``
+6 and 7    hclk        968             ``scan_in[6]``, ``scan_in[7]``, ``scan_out[6]``, ``scan_out[7]``
+=========  ==========  ==============  ==================================================================================
+
+Each chain is ordered by clock-gate bank. A bank is the set of flops on one
+clock net before the tree is built, which is the output of a clock gate or,
+for the free flops, the output of the clock mux. Flops of a skew-schedule
+group (section 7.2) would form a bank of their own, but the schedule now
+offsets macros only. The core_clk domain has 18 banks and the hclk domain
+34. The tree builder gives each bank a subtree of
+its own, so a scan link between two banks meets the difference between two
+subtrees and the derate on their unshared part. A link inside a bank shares
+most of its clock path, and common path pessimism removal takes the derate
+off it. The flops of a domain are therefore taken bank by bank, each bank in
+one run and the nearest bank next, starting beside the scan ports. Inside a
+bank the flops are taken in rows of alternating direction, with a row height
+set by the bank's density. The order is then cut into chains of equal
+length. In run release-1.1 the chains cross between banks 50 times in all,
+where the chains of release 1.0, stitched by location, joined different
+clock gates on 2,689 of their 8,560 links.
 
 No chain crosses a domain or ends on the first flop of a synchronizer. A
 first flop is one whose D input comes from a port or from a flop of the
@@ -990,35 +1061,38 @@ The row-buffer select is taken from registered state (section 4), at one
 cycle of raw-row and egress latency, and the counter step is registered
 (section 3.2).
 
-The routed layout of run release-1.0 (``7_eco``), with parasitics extracted
+The routed layout of run release-1.1 (``7_eco``), with parasitics extracted
 from it and 5% OCV, gives the worst slack below. TNS is 0 in every mode and
 corner.
 
 =============  ==========  ==========  ==========
 Check          SS          TT          FF
 =============  ==========  ==========  ==========
-func setup     +54.4 ps    +137.7 ps   +174.3 ps
-func hold      +22.6 ps    +13.4 ps    +6.5 ps
-shift setup    +521.2 ps   +614.1 ps   +663.9 ps
-shift hold     +22.6 ps    +13.4 ps    +6.5 ps
-capture setup  +521.2 ps   +614.1 ps   +663.9 ps
-capture hold   +22.6 ps    +13.4 ps    +6.5 ps
+func setup     +60.9 ps    +122.6 ps   +157.7 ps
+func hold      +27.8 ps    +14.5 ps    +6.9 ps
+shift setup    +507.0 ps   +603.8 ps   +656.0 ps
+shift hold     +24.5 ps    +14.5 ps    +6.9 ps
+capture setup  +507.0 ps   +603.8 ps   +656.0 ps
+capture hold   +24.5 ps    +14.5 ps    +6.9 ps
 =============  ==========  ==========  ==========
 
 The other budgets of the table above stand as follows in the same run.
 
 =============================  ==================================  ========
-Figure                         release-1.0                         Budget
+Figure                         release-1.1                         Budget
 =============================  ==================================  ========
-core_clk insertion delay       304.1 ps                            350 ps
-Skew, flops without an offset  42.8 ps (core_clk), 22.0 ps (hclk)  80 ps
-Hold buffers                   6.78% (6,008 buffers)               8%
-SLVT cells                     3.3% (1,424 of 42,946)              35%
-Static IR drop                 8.75 mV VDD, 8.36 mV VSS            21 mV
+core_clk insertion delay       315.9 ps                            350 ps
+Skew, flops without an offset  61.5 ps (core_clk), 24.1 ps (hclk)  80 ps
+Hold buffers                   3.40% (3,027 buffers)               8%
+SLVT cells                     3.4% (1,422 of 42,353)              35%
+Static IR drop                 10.8 mV VDD, 9.1 mV VSS             21 mV
 =============================  ==================================  ========
 
-The worst hold at FF is +6.5 ps in each of the three modes. Every figure
-that rests on a macro path is an estimate (section 6).
+The worst hold at FF is +6.9 ps in each of the three modes, on the same
+snapshot path. The IR drop comes from a copy of the layout whose delay
+buffer on the hclk mux's ``scan_clk`` input had its supply pins connected,
+since run release-1.1 left them on no net. Every figure that rests on a
+macro path is an estimate (section 6).
 
 14 Verification
 ===============
