@@ -140,7 +140,9 @@ the chain to the supplies before it is made dont_touch and stops the stage
 if a pin is still unconnected. On a copy of this run's ``7_eco.odb`` with
 the two pins connected by ``global_connect``, ``signoff run --only grid,ir``
 passed ``grid`` (7 of 7) and ``ir`` with a worst static drop of 1.55% on VDD
-(10.8 mV) and 1.30% on VSS (9.1 mV), against 3%. The release run has to be repeated from
+(10.8 mV) and 1.30% on VSS (9.1 mV), against 3%. The fixed stage, run again
+on this run's ``4_1_cts.odb``, chose the same buffer with the same figures
+and left it on VDD and VSS and dont_touch. The release run has to be repeated from
 an empty build folder at a commit that carries the fix, and ``runs/signoff.csv``
 was not renewed by this run.
 
