@@ -144,8 +144,8 @@ reset simulation (`scripts/xcheck_reset.sh`), the flow through placement
 floorplan and scan check (`scripts/check_floorplan.py`), the same check on a
 copy with two banks re-entered in chain 0 (`tests/cases/damage_bank.tcl`),
 which must fail, and the document check, and prints a closing line with the
-counts passed and failed. On a clean clone of commit d125cb6 with an empty
-HOME it took about 22 minutes.
+counts passed and failed. On a clean clone of commit 826950b with an empty
+HOME it took about 18 minutes.
 
 ## Building
 
