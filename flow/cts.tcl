@@ -562,42 +562,17 @@ proc remove_bank_delay {built} {
     est::estimate_parasitic_net [sta::find_net [$output getName]]
 }
 
-# Clock-pin arrivals only are read while the chains are tried, so
-# pessimism removal is off (see the offsets below). It stays off until the
-# clusters below are hung and legalized with these chains.
-set ::sta_crpr_enabled 0
-set means [flop_means]
+# The banks are moved once the macros hang on the tree, since hanging them
+# loads the upper tree and moves the flops' mean that the targets count from.
 set cluster_rows {}
+set bank_rows {}
 foreach row $schedule {
     lassign $row group iterms offset
     set gate [bank_gate $iterms]
     if {$gate eq ""} {
         lappend cluster_rows $row
-        continue
-    }
-    set target [expr {[dict get $means [clock_of [[$gate findITerm GCLK] getNet]]] + $offset}]
-    set before [bank_mean $iterms]
-    set best [list [expr {abs($before - $target)}] 0 ""]
-    foreach stages {1 2 3 4} {
-        foreach last {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} {
-            set built [build_bank_delay $gate offset_${group} $stages $last]
-            set error [expr {abs([bank_mean $iterms] - $target)}]
-            remove_bank_delay $built
-            if {$error < [lindex $best 0]} { set best [list $error $stages $last] }
-        }
-    }
-    lassign $best error stages last
-    if {$stages > 0} { build_bank_delay $gate offset_${group} $stages $last }
-    puts [format "Bank offset %-12s %-46s %d flops, target %6.1f ps, %6.1f before, %6.1f after (%d stages, last %s)" \
-        $group [$gate getName] [llength $iterms] $target $before [bank_mean $iterms] $stages $last]
-}
-global_connect
-foreach inst [$block getInsts] {
-    if {![string match offset_* [$inst getName]]} continue
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-            error "offsets: [$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
-        }
+    } else {
+        lappend bank_rows [list $group $iterms $offset $gate]
     }
 }
 
@@ -689,6 +664,42 @@ proc settle_clusters {} {
 set ::sta_crpr_enabled 0
 hang_clusters 0.0
 settle_clusters
+
+# Banks to their targets. Clock-pin arrivals only are read while the chains
+# are tried, so pessimism removal stays off until they are legalized.
+set means [flop_means]
+foreach row $bank_rows {
+    lassign $row group iterms offset gate
+    set target [expr {[dict get $means [clock_of [[$gate findITerm GCLK] getNet]]] + $offset}]
+    set before [bank_mean $iterms]
+    set best [list [expr {abs($before - $target)}] 0 ""]
+    foreach stages {1 2 3 4} {
+        foreach last {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} {
+            set built [build_bank_delay $gate offset_${group} $stages $last]
+            set error [expr {abs([bank_mean $iterms] - $target)}]
+            remove_bank_delay $built
+            if {$error < [lindex $best 0]} { set best [list $error $stages $last] }
+        }
+    }
+    lassign $best error stages last
+    if {$stages > 0} { build_bank_delay $gate offset_${group} $stages $last }
+    puts [format "Bank offset %-12s %-46s %d flops, target %6.1f ps, %6.1f before, %6.1f after (%d stages, last %s)" \
+        $group [$gate getName] [llength $iterms] $target $before [bank_mean $iterms] $stages $last]
+}
+global_connect
+foreach inst [$block getInsts] {
+    if {![string match offset_* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            error "offsets: [$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
+        }
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+foreach inst [$block getInsts] {
+    if {[string match offset_* [$inst getName]]} { $inst setPlacementStatus FIRM }
+}
 set ::sta_crpr_enabled 1
 
 puts "Mean flop arrival: [flop_means]"
