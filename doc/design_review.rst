@@ -135,7 +135,7 @@ the RTL was written. Each is recorded in the run named.
 
 The scan chain order by clock-gate bank, the ``scan_clk`` delay ahead of the
 hclk tree, the ``rx_capture`` offset and the slew and fanout limits were
-reviewed against the requirements before the release-1.1 run, by working
+reviewed against the requirements before run candidate-01, by working
 cases through them on the release-1.0 databases and a trial stitch. The
 findings are listed below with their fixes, which are now in the flow.
 
@@ -143,35 +143,35 @@ findings are listed below with their fixes, which are now in the flow.
 | No.  | Failing case                                             | Severity | Fix                                                | Covered by                     |
 +======+==========================================================+==========+====================================================+================================+
 | T1   | The scan_clk balance step read the shift SDC. With       | serious  | The step reads the capture SDC, which drives the   | stage 4_2_cts_scan of run      |
-|      | scan_en held at 1 OpenSTA passes no rising edge through  |          | same two trees from scan_clk, and fails on a       | release-1.1                    |
+|      | scan_en held at 1 OpenSTA passes no rising edge through  |          | same two trees from scan_clk, and fails on a       | candidate-01                   |
 |      | the kit's ICG, so 5,731 registers had no arrival, both   |          | register without an arrival.                       |                                |
 |      | tree means came out as -inf and the step stopped.        |          |                                                    |                                |
 +------+----------------------------------------------------------+----------+----------------------------------------------------+--------------------------------+
 | T2   | Matching the two trees' mean arrivals (two SLVT buffers, | medium   | The delay chain is chosen by the capture mode's    | run cts-04, capture and shift  |
 |      | +20.8 ps at FF) left about 923 of the 1,929 pair buffers |          | summed hold deficit at FF against the 5 ps margin. | hold at FF and the hold        |
-|      | and put 686 core_clk to hclk endpoints under +5 ps,      |          | One BUFx2 was chosen in the trial (deficit 5,354   | classes of run release-1.1     |
+|      | and put 686 core_clk to hclk endpoints under +5 ps,      |          | One BUFx2 was chosen in the trial (deficit 5,354   | classes of run candidate-01    |
 |      | because the trees share nothing below the scan_clk input |          | ps to 2,734 ps).                                   |                                |
 |      | buffer and the derate stays on paths in both directions. |          |                                                    |                                |
 +------+----------------------------------------------------------+----------+----------------------------------------------------+--------------------------------+
 | T3   | The rx_capture offset of -5 ps rested on a lateness of   | medium   | Offset -20 ps, inside the 44.4 ps port-register    | run cts-04 and the first start |
-|      | 35 to 38 ps, which is mostly OCV on the input delay's    |          | skew. Its 34 clusters then never settled and       | of run release-1.1             |
+|      | 35 to 38 ps, which is mostly OCV on the input delay's    |          | skew. Its 34 clusters then never settled and       | of run candidate-01            |
 |      | early reference with no pessimism removal. The registers |          | pulled the macro offsets 25 to 28 ps off, so the   |                                |
 |      | are 3 to 13 ps late at FF, and about three buffers an    |          | offset was left out (Specification, section 7.2).  |                                |
 |      | input would remain.                                      |          |                                                    |                                |
 +------+----------------------------------------------------------+----------+----------------------------------------------------+--------------------------------+
 | T4   | The rx_word registers sat inside the free core_clk bank  | low      | Each skew-schedule group is stitched as a bank of  | 3_scan_chains.rpt of the first |
-|      | in the chains, so moving them onto the offset's buffers  |          | its own. With the rx_capture offset left out, no   | start of run release-1.1       |
+|      | in the chains, so moving them onto the offset's buffers  |          | its own. With the rx_capture offset left out, no   | start of run candidate-01      |
 |      | took the shared clock leaf off 129 scan links            |          | flop group remains in the schedule.                |                                |
 |      | (rx_word[82] to delay_word[0][26] had +13.2 ps, 22.3 ps  |          |                                                    |                                |
 |      | of it from pessimism removal).                           |          |                                                    |                                |
 +------+----------------------------------------------------------+----------+----------------------------------------------------+--------------------------------+
 | T5   | Under the new 160 ps limit, the tie-low cell beside      | serious  | repair_tie_fanout gives each tie load a tie cell   | sign-off electrical check of   |
-|      | scan_out[0] drove 26 queue-macro write-data pins 110 um  |          | of its own beside it in detail placement.          | run release-1.1                |
+|      | scan_out[0] drove 26 queue-macro write-data pins 110 um  |          | of its own beside it in detail placement.          | run candidate-01               |
 |      | away at 434 to 454 ps at SS, and repair_design does not  |          |                                                    |                                |
 |      | buffer tie nets.                                         |          |                                                    |                                |
 +------+----------------------------------------------------------+----------+----------------------------------------------------+--------------------------------+
 | T6   | Figures of the plan did not match the database: 18       | low      | Figures corrected in the specification, section    | 3_scan_chains.rpt of run       |
-|      | core_clk and 34 hclk banks, 208 free hclk flops, rx_word |          | 12. The order starts at the centre of the scan     | release-1.1                    |
+|      | core_clk and 34 hclk banks, 208 free hclk flops, rx_word |          | 12. The order starts at the centre of the scan     | candidate-01                   |
 |      | to delay_word hold +34 ps when routed, and a chain order |          | ports.                                             |                                |
 |      | that started at the die's corner while the scan ports    |          |                                                    |                                |
 |      | lie at x = 93 to 131 um.                                 |          |                                                    |                                |
@@ -189,16 +189,16 @@ The cases below showed no fault.
 | Chain lengths of 1,105 or 1,106 on core_clk and 968  | scripts/check_floorplan.py, scripts/scan_shift_sim.sh    |
 | on hclk                                              |                                                          |
 +------------------------------------------------------+----------------------------------------------------------+
-| Chain ends up to 200 um from their ports inside the  | sign-off port budgets of run release-1.1                 |
+| Chain ends up to 200 um from their ports inside the  | sign-off port budgets of run candidate-01                |
 | 100 ps functional budgets of the scan ports          |                                                          |
 +------------------------------------------------------+----------------------------------------------------------+
-| The functional hclk tree and its port budgets, since | sign-off clocks and port budgets of run release-1.1      |
+| The functional hclk tree and its port budgets, since | sign-off clocks and port budgets of run candidate-01     |
 | the delay sits on the mux's scan_clk input only      |                                                          |
 +------------------------------------------------------+----------------------------------------------------------+
-| The shared scan_clk input buffer against the 60 ps   | sign-off clock slew of run release-1.1                   |
+| The shared scan_clk input buffer against the 60 ps   | sign-off clock slew of run candidate-01                  |
 | clock slew at TT                                     |                                                          |
 +------------------------------------------------------+----------------------------------------------------------+
-| The fanout limit of 32 on the 318 nets over it in    | sign-off electrical and setup of run release-1.1         |
+| The fanout limit of 32 on the 318 nets over it in    | sign-off electrical and setup of run candidate-01        |
 | release 1.0, all driven by buffers, and on the worst |                                                          |
 | functional setup path                                |                                                          |
 +------------------------------------------------------+----------------------------------------------------------+

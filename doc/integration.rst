@@ -14,7 +14,7 @@ east, and the companion, the fabric, the clocks and the tester reach it from
 the south.
 
 Each figure below names the run that produced it. The figures of run
-release-1.1 come from its sign-off report, its own checks and the views that
+candidate-01 come from its sign-off report, its own checks and the views that
 ``make views`` wrote in that run.
 
 2 Clocks
@@ -25,7 +25,7 @@ release-1.1 come from its sign-off report, its own checks and the views that
 
 The block takes three clocks and generates none. The mean arrival of each
 clock at the block's registers, measured from the clock pin with extracted
-parasitics, is given below (run release-1.1).
+parasitics, is given below (run candidate-01).
 
 ============  =========  ==================  =========  =========  =========
 Clock         Frequency  Mode                SS         TT         FF
@@ -35,7 +35,7 @@ Clock         Frequency  Mode                SS         TT         FF
 ``scan_clk``  100 MHz    shift and capture   314.8 ps   237.3 ps   195.0 ps
 ============  =========  ==================  =========  =========  =========
 
-The spread of the arrivals at SS is given below (run release-1.1). The macros
+The spread of the arrivals at SS is given below (run candidate-01). The macros
 of the skew schedule take their clock 50 ps early on purpose, so they fall
 outside the spread of the flops.
 
@@ -70,7 +70,7 @@ Clock         Registers to balance against the block's mean arrival
 A difference between the chip's arrival and the block's mean comes out of
 the budget of the port on one side and adds to it on the other. The block's
 own port registers lie within 19.7 ps of its mean core_clk arrival at FF
-(run release-1.1). ``hclk`` and ``scan_clk`` are asynchronous to
+(run candidate-01). ``hclk`` and ``scan_clk`` are asynchronous to
 ``core_clk``, and the chip needs no phase relation between them.
 
 3 Port budgets
@@ -138,7 +138,7 @@ Each interface sits on the edge that faces its neighbour, with its pins in
 bus order, lowest bit first. The pins are 0.24 x 0.024 um on M4 at the
 west and east edges and 0.024 x 0.24 um on M5 at the north and south edges,
 on the 0.048 um track grid. The 568 signal pins are placed as listed below,
-with coordinates from the die's lower left corner (LEF of run release-1.1).
+with coordinates from the die's lower left corner (LEF of run candidate-01).
 
 =====  =====  ==============================================  ====  ========================
 Edge   Layer  Interfaces                                      Pins  Span (um)
@@ -198,7 +198,7 @@ x 4.16 um. The chip grid on M8 and M9 must land on every one of them.
 The block's share of the static drop is 3% of 0.7 V, 21 mV on each rail,
 measured from its M7 pins. The drop of the chip grid above M7 adds to it and
 is the chip's to budget. The figures below come from the power of the
-workload run on the layout of run release-1.1. That run left the supply
+workload run on the layout of run candidate-01. That run left the supply
 pins of one delay buffer on no net (``scan_clock_delay_1``, on the
 ``scan_clk`` input of the hclk clock mux), so the drop was computed on a
 copy of the layout with those two pins connected.
@@ -210,7 +210,7 @@ VDD       10.82 mV     1.55%
 VSS       9.12 mV      1.30%
 ========  ===========  =======
 
-The power of run release-1.1 was 81.5 mW, of which the macros drew
+The power of run candidate-01 was 81.5 mW, of which the macros drew
 63.9 mW, against 81.3 mW and 64.0 mW in run release-1.0. These figures rest
 on the macros' typical Liberty, so they and the drop are estimates.
 
@@ -234,7 +234,7 @@ check. In the shift and capture modes one clock drives both trees, so those
 paths are ordinary paths of ``scan_clk`` and are timed for setup and hold.
 The flops take their scan input in shift and their D input in capture.
 
-Run release-1.1 timed the three modes at SS, TT and FF with extracted
+Run candidate-01 timed the three modes at SS, TT and FF with extracted
 parasitics and 5% OCV. The worst slack of each mode is listed below.
 
 =============  ==========  ==========  ==========
@@ -258,7 +258,7 @@ The block is full scan with 8,568 scan flops (``SDFHx1``) on eight chains,
 each ordered by clock-gate bank (Dietikon-OHP Specification, section 12).
 Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``, and no chain crosses
 between the two clock domains. The chain lengths are listed below (run
-release-1.1).
+candidate-01).
 
 =========  ============  ======
 Chain      Domain        Flops
@@ -275,7 +275,7 @@ Chain      Domain        Flops
 
 A shift of 1,106 cycles loads every chain. The chain order is that of the
 hand-off netlist. Every chain shifted a pseudo-random pattern without error
-in the scan shift simulation of run release-1.1.
+in the scan shift simulation of run candidate-01.
 
 8 Resets
 ========
@@ -393,7 +393,7 @@ The clock-gate cells (``ICGx*``) of the kit's Liberty carry the condition
 unconditioned arc and passes no rising edge through any clock gate, without
 a warning. With the Liberty as issued, 5,731 of the 8,588 register clock
 pins on ``scan_clk`` are then left untimed in the shift mode (run
-release-1.1). To time the shift mode as sign-off does, read the clock-gate
+candidate-01). To time the shift mode as sign-off does, read the clock-gate
 cells from a copy of the sequential Liberty without that condition on the
 GCLK arc, as the read-back does. The functional and capture modes hold
 ``scan_en`` at 0 and are not affected.
@@ -426,7 +426,7 @@ Summary                the block's sign-off figures
 Manifest               the files of the set with their sizes and SHA-256 digests
 =====================  ============================================================
 
-The set was generated by run release-1.1, which ran every stage from a clean
+The set was generated by run candidate-01, which ran every stage from a clean
 checkout at commit 202d516. Its sign-off failed the grid and IR-drop checks
 on the delay buffer of section 5.2 and passed every other check that applies,
 so this set is not signed off. The signed-off set is that of release 1.0,

@@ -518,7 +518,7 @@ modes. A buffer chain on the hclk mux's ``scan_clk`` input delays the hclk
 tree in shift and capture and leaves its functional path as it is. Since
 the derate of the unshared tree stays on the paths in both directions, the
 chain is chosen by the summed hold deficit of the capture mode at FF, not by
-the two trees' mean arrivals. In run release-1.1 one ``BUFx2`` was chosen.
+the two trees' mean arrivals. In run candidate-01 one ``BUFx2`` was chosen.
 It moved the hclk tree from 200.4 ps to 211.7 ps at FF, against 220.1 ps
 for the core_clk tree, and the capture mode's hold deficit at FF fell from
 6,887 ps to 478 ps at the tree stage (``flow/cts_scan.tcl``).
@@ -526,7 +526,7 @@ for the core_clk tree, and the capture mode's hold deficit at FF fell from
 The core_clk insertion delay is at most 350 ps, scheduled offsets included,
 because the decoder and encoder share the clock across their edges. Skew
 among flops without a scheduled offset is at most 80 ps. The routed trees of
-run release-1.1 give the figures below at SS with extracted parasitics.
+run candidate-01 give the figures below at SS with extracted parasitics.
 
 ============  ====================  ==========  ==========
 Clock         Insertion delay       Skew        Limit
@@ -536,7 +536,7 @@ Clock         Insertion delay       Skew        Limit
 ============  ====================  ==========  ==========
 
 The mean core_clk arrival at the registers is 272.0 ps at SS, 208.5 ps at TT
-and 174.0 ps at FF (run release-1.1). The port budgets of section 13 count
+and 174.0 ps at FF (run candidate-01). The port budgets of section 13 count
 from it, and the chip balances the neighbours' clock to it (Dietikon-OHP
 Integration Notes, section 2).
 
@@ -553,6 +553,10 @@ Group              Clock pins                           Offset    Status
 =================  ===================================  ========  ========
 ``rowbuf_read``    the eight 256x64 macros              -50 ps    applied
 ``queue_read``     the two 256x32 macros                -50 ps    applied
+``tti_accept``     the 512 flops of the TTI accept      +25 ps    applied
+                   bank
+``tti_capture``    the 512 flops of the TTI capture     +30 ps    applied
+                   bank
 ``rx_capture``     the 129 rx_data capture registers    -20 ps    left out
 ``merge_loop``     merge registers of both lanes        none      left out
 =================  ===================================  ========  ========
@@ -562,6 +566,20 @@ macros' 50 ps input hold at FF, which would otherwise need about five hold
 buffers on every macro input. The paths into the macros pay for it in
 setup, and the read path behind them gains 50 ps that it does not need
 (section 13).
+
+The TTI offsets are applied for hold. The snapshot bank copies the accept
+bank flop to flop, 512 paths with no logic, and where the tree builder
+leaves the two gated branches the snapshot bank is clocked about 9 ps after
+the accept bank at FF; each copy then needs about 15 ps of hold buffers
+(613 in run candidate-01). The accept bank is clocked 25 ps after the flops'
+mean at SS, about 30 ps after the snapshot bank, so the copy holds on its
+own clock-to-output delay. The capture bank feeds the accept bank through
+one gate and follows it at +30 ps. The setup paths out of the two banks
+(the TTI comparison into ``d_tim`` and the capture bank's read-back mux)
+pay for it. A group whose pins are exactly the flops of one clock gate is
+realized by a chain of SLVT tree buffers between the gate and its branch,
+the chain that brings the bank's mean nearest its target, once the macros'
+offsets hang on the tree (run cts-05).
 
 The merge-loop offset is left out. The merge registers have 247 ps of setup
 slack at placement, so a late clock on them buys nothing and would cost
@@ -574,13 +592,13 @@ hold buffer. The 129 registers hang on some 34 leaf nets, so the offset
 took 34 clusters of buffers, and these never settled. Each round of hanging
 them again moved the tree nets that the macros hang on, and the macro
 offsets ended 25 to 28 ps off their targets at the tree stage (run cts-04
-and the first start of run release-1.1). The offset is left out, so the
+and the first start of run candidate-01). The offset is left out, so the
 registers on port paths take no offset, and the ``rx_data`` inputs keep
 their hold buffers.
 
 Every offset is realized in the routed tree within 15 ps at SS, and the hold
 that it costs at FF is repaired within the hold-buffer budget of section 13.
-The realized offsets of run release-1.1 are listed below.
+The realized offsets of run candidate-01 are listed below.
 
 =================  ========  ==========  ==================
 Group              Pins      Offset      Worst error at SS
@@ -922,7 +940,7 @@ Clock slew     60 ps     register clock pins at TT (section 7.1)
 Both limits stand in the SDC, and sign-off holds the design to them. The
 flow repairs to them from detail placement on. Each tie load gets a tie cell
 of its own beside it, because a tie cell that drives distant pins puts a
-slow edge on them. Run release-1.1 gives a worst data slew of 159.5 ps at
+slow edge on them. Run candidate-01 gives a worst data slew of 159.5 ps at
 SS, on a buffer of the row-buffer macros' clock offset, 130.5 ps at TT and
 123.4 ps at FF in every mode, and a worst fanout of 32. Release 1.0 had
 318.8 ps at FF and a net of 122 loads.
@@ -986,7 +1004,7 @@ off it. The flops of a domain are therefore taken bank by bank, each bank in
 one run and the nearest bank next, starting beside the scan ports. Inside a
 bank the flops are taken in rows of alternating direction, with a row height
 set by the bank's density. The order is then cut into chains of equal
-length. In run release-1.1 the chains cross between banks 50 times in all,
+length. In run candidate-01 the chains cross between banks 50 times in all,
 where the chains of release 1.0, stitched by location, joined different
 clock gates on 2,689 of their 8,560 links.
 
@@ -1061,7 +1079,7 @@ The row-buffer select is taken from registered state (section 4), at one
 cycle of raw-row and egress latency, and the counter step is registered
 (section 3.2).
 
-The routed layout of run release-1.1 (``7_eco``), with parasitics extracted
+The routed layout of run candidate-01 (``7_eco``), with parasitics extracted
 from it and 5% OCV, gives the worst slack below. TNS is 0 in every mode and
 corner.
 
@@ -1079,7 +1097,7 @@ capture hold   +24.5 ps    +14.5 ps    +6.9 ps
 The other budgets of the table above stand as follows in the same run.
 
 =============================  ==================================  ========
-Figure                         release-1.1                         Budget
+Figure                         candidate-01                        Budget
 =============================  ==================================  ========
 core_clk insertion delay       315.9 ps                            350 ps
 Skew, flops without an offset  61.5 ps (core_clk), 24.1 ps (hclk)  80 ps
@@ -1091,7 +1109,7 @@ Static IR drop                 10.8 mV VDD, 9.1 mV VSS             21 mV
 The worst hold at FF is +6.9 ps in each of the three modes, on the same
 snapshot path. The IR drop comes from a copy of the layout whose delay
 buffer on the hclk mux's ``scan_clk`` input had its supply pins connected,
-since run release-1.1 left them on no net. Every figure that rests on a
+since run candidate-01 left them on no net. Every figure that rests on a
 macro path is an estimate (section 6).
 
 14 Verification

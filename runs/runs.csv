@@ -25,4 +25,5 @@ eco-04,85a8336,ECO rounds with incremental route (release-1.0 build),54.4,0,+6.5
 release-1.0,12796a9 / 85a8336,make signoff from a clean clone (release 1.0),54.4,0,+6.5 FF func/shift/capture,,0,33021,,6461.9,61.2,SIGNOFF PASS 29 passed; --release at 5b53c15 30 passed (record 16/16); 4 h 4 min; read-back within 0.01 ps; hold buffers 6.78%
 cts-04,d125cb6 (trial; see record),clock trees (trial on the release-1.0 global placement),10.0,0,+5.1 FF (estimate),,,,,,,chains by bank 50 crossings; tree-stage hold buffers 1379 against 2817; scan_clk delay of one BUFx2 halves the capture hold deficit; fanout chains cost setup; rx offset clusters did not settle
 eco-05,e5e11ec,replay of eco-04 round 1 shift and capture sessions,,,+3.1 FF shift replay after fix (-20.5 before),,,,,,,594 capture endpoints: 529 from nets changed earlier timed without wire and 65 from the shift reference taken with the gates closed
-release-1.1,202d516,make signoff from a clean clone (release 1.1 candidate),60.9,0,+6.9 FF func/shift/capture,0,0,33021,,6496.5,61.3,SIGNOFF FAIL 26 passed: grid and ir on the scan_clk delay buffer's unconnected supply pins (fixed in 7ee766a; grid and ir pass on a connected copy; IR 1.55% VDD); 3 h 34 min; hold buffers 3027 3.40%; own checks and read-back pass; first start stopped at global route (rx offset did not settle)
+candidate-01,202d516,make signoff from a clean clone (first release 1.1 candidate),60.9,0,+6.9 FF func/shift/capture,0,0,33021,,6496.5,61.3,SIGNOFF FAIL 26 passed: grid and ir on the scan_clk delay buffer's unconnected supply pins (fixed in 7ee766a; grid and ir pass on a connected copy; IR 1.55% VDD); 3 h 34 min; hold buffers 3027 3.40%; own checks and read-back pass; first start stopped at global route (rx offset did not settle)
+cts-05,0de6c95 (trials; see record),clock trees on candidate-01 placement (three trials),71.3 (trial A),0,+5.0 FF (estimate),,,,,,,TTI accept and capture banks clocked after the snapshot bank by chains behind their gates; tree-stage hold buffers 1719 to 1034 (trial A) and 1236 (trial C; first repair only); at global route 1931 to 1096 (trial A); offsets moved after the macros hang (0de6c95)

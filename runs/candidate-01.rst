@@ -1,8 +1,8 @@
-==================================================
-Run release-1.1: release 1.1 from a clean clone
-==================================================
+=============================================================
+Run candidate-01: first release 1.1 candidate, commit 202d516
+=============================================================
 
-Run release-1.1 is ``make signoff SIGNOFF_ARGS=--record
+Run candidate-01 is ``make signoff SIGNOFF_ARGS=--record
 VIEWS_RUN=release-1.1`` in a fresh clone of commit 202d516 with a build
 folder that started empty. It built every stage from synthesis to the
 hand-off views, ran the whole ``signoff`` command in the ``func``, ``shift``
@@ -40,7 +40,7 @@ takes the group out of the schedule, and the second start ran to the end
 without a stop.
 
 ======================================  ============  ============
-Stage                                   release-1.0   release-1.1
+Stage                                   release-1.0   candidate-01
 ======================================  ============  ============
 Synthesis to scan replacement           2 min         2 min
 Global placement, stitch, detailed      9 min         15 min
@@ -102,7 +102,7 @@ margin, where release 1.0 found 594 (run eco-05 gives the two causes, both
 fixed now).
 
 ======================================  ===========  ===========
-Hold buffers added                      release-1.0  release-1.1
+Hold buffers added                      release-1.0  candidate-01
 ======================================  ===========  ===========
 Clock-tree stage                        2,817        1,722
 Global route stage                      188          209
@@ -166,7 +166,7 @@ capture hold     +22.6 ps    +24.5 ps    +6.5 ps     +6.9 ps
 The other figures follow.
 
 =====================================  ==========================  ==========================
-Figure                                 release-1.0                 release-1.1
+Figure                                 release-1.0                 candidate-01
 =====================================  ==========================  ==========================
 Hold buffers (own check)               6,008, 6.78%                3,027, 3.40%
 Cell area                              6,461.9 um2                 6,496.5 um2
@@ -202,16 +202,16 @@ Hold buffers by class
 ``scripts/hold_classes.tcl`` on this run's ``7_eco`` sorts the buffers as
 below, beside release 1.0.
 
-======================================  ===========  ===========  ==========
-Class                                   release-1.0  release-1.1  1.1 share
-======================================  ===========  ===========  ==========
-Scan shift, Q to SI or ``scan_out``     2,751        399          0.45%
-D pins on scan_clk, core_clk/hclk pair  1,771        656          0.74%
-D pins on scan_clk, one domain          0            2            0.00%
-From an input port                      1,012        1,093        1.23%
-Functional, core_clk                    474          877          0.98%
-Total                                   6,008        3,027        3.40%
-======================================  ===========  ===========  ==========
+======================================  ===========  ============  ==========
+Class                                   release-1.0  candidate-01  share
+======================================  ===========  ============  ==========
+Scan shift, Q to SI or ``scan_out``     2,751        399           0.45%
+D pins on scan_clk, core_clk/hclk pair  1,771        656           0.74%
+D pins on scan_clk, one domain          0            2             0.00%
+From an input port                      1,012        1,093         1.23%
+Functional, core_clk                    474          877           0.98%
+Total                                   6,008        3,027         3.40%
+======================================  ===========  ============  ==========
 
 The target of 3.0% is missed by 0.40 points, about 360 buffers. Three
 attempts went at it, each at a class of its own:

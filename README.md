@@ -10,7 +10,7 @@ SRAM macros and an AHB-Lite register file on a 250 MHz fabric clock.
 
 ![Placed layout of ohp, coloured by unit](doc/images/ohp_place.png)
 
-The picture shows the placed database of run release-1.1 (`3_place.odb`,
+The picture shows the placed database of run candidate-01 (`3_place.odb`,
 `make picture`). A register takes its unit from its name, and a logic cell
 takes the unit of most of the registers that its output reaches, or else of
 those that drive it. The eight row-buffer macros stand as four facing pairs
@@ -27,14 +27,14 @@ cells are not drawn.
 | Release | Commit | Run | Sign-off |
 |---|---|---|---|
 | 1.0 | e5e11ec | release-1.0 | `SIGNOFF PASS`, 29 groups; `--release` 30 groups |
-| 1.1 | not released | release-1.1 at 202d516 | `SIGNOFF FAIL`, 26 passed, grid and ir failed |
+| 1.1 | not released | candidate-01 at 202d516 | `SIGNOFF FAIL`, 26 passed, grid and ir failed |
 
 Release 1.0 is the signed-off release. It is rebuilt by checking out its
 commit in a fresh clone, `git checkout e5e11ec`, and running `make signoff`
 with an empty build folder (`runs/release-1.0.rst`). Its design, flow and
 constraints are those of commit 85a8336.
 
-Release 1.1 is not signed off. Its run, release-1.1, was `make signoff
+Release 1.1 is not signed off. Its first candidate run, candidate-01, was `make signoff
 SIGNOFF_ARGS=--record VIEWS_RUN=release-1.1` in a fresh clone of commit
 202d516 with an empty build folder, 3 h 34 min from synthesis to the
 read-back. Sign-off passed 26 groups and failed `grid` and `ir`, because
@@ -50,14 +50,14 @@ commit 888b17f (specification, section 16).
 
 ![Routed layout, M4 to M7](doc/images/ohp_route.png)
 
-The picture shows M4 to M7 of the release-1.1 GDS (`make picture-route`).
+The picture shows M4 to M7 of the candidate-01 GDS (`make picture-route`).
 
 ## Targets
 
 The targets of the requirements against what has been measured are listed
-below, for run release-1.1 (commit 202d516) beside run release-1.0.
+below, for run candidate-01 (commit 202d516) beside run release-1.0.
 
-| Target | Requirement | release-1.1 | release-1.0 |
+| Target | Requirement | candidate-01 | release-1.0 |
 |---|---|---|---|
 | core_clk setup, extracted, 5% OCV | no negative slack at 888.9 ps | func +60.9 ps SS, +122.6 TT, +157.7 FF; TNS 0 | +54.4, +137.7, +174.3 |
 | Hold, every mode | no negative slack | func +27.8 ps SS, +14.5 TT, +6.9 FF; shift and capture +24.5 SS, +14.5 TT, +6.9 FF | +22.6, +13.4, +6.5 in each |
@@ -85,7 +85,7 @@ below, for run release-1.1 (commit 202d516) beside run release-1.0.
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; two survivors (runs/bench-01.rst) | the same |
 | Hand-off constraints | readable without the sign-off command | read back within 0.01 ps of sign-off in 9 sessions | the same |
 
-Closed by the work of release 1.1 (run release-1.1 unless named):
+Closed by the work of release 1.1 (run candidate-01 unless named):
 
 * The scan chains are ordered by clock-gate bank, six on core_clk and two
   on hclk, 1,105 to 1,106 and 968 flops, with 50 crossings between banks.
@@ -98,7 +98,7 @@ Closed by the work of release 1.1 (run release-1.1 unless named):
 * The 594 capture endpoints of run eco-04 are traced: nets changed earlier
   in a round were timed without wire, and the shift SDC took its reference
   with the clock gates closed (run eco-05). Both are fixed, and the capture
-  session of release-1.1 found 10.
+  session of candidate-01 found 10.
 * The chain balance and bank order are checked in every CI run, with a bad
   input that must fail.
 
@@ -111,7 +111,7 @@ Open:
   input-port class holds 1,093 (714 on `rx_data`), since the `rx_capture`
   offset never settled and was left out (run cts-04), and the functional
   class grew to 877, 613 of them on the `accepted_tti` to `snap_tti`
-  snapshot copy between two gated banks (runs/release-1.1.rst).
+  snapshot copy between two gated banks (runs/candidate-01.rst).
 * The macros have a typical view only, so their paths, power and IR drop
   are estimates.
 * The DRC deck ran on 48 of the die's 238 windows.
