@@ -1107,9 +1107,10 @@ Static IR drop                 10.8 mV VDD, 9.1 mV VSS             21 mV
 =============================  ==================================  ========
 
 The worst hold at FF is +6.9 ps in each of the three modes, on the same
-snapshot path. The IR drop comes from a copy of the layout whose delay
-buffer on the hclk mux's ``scan_clk`` input had its supply pins connected,
-since run candidate-01 left them on no net. Every figure that rests on a
+snapshot path. The IR drop is that of run candidate-02, which repeated
+candidate-01 with the delay buffer on the hclk mux's ``scan_clk`` input on
+its supplies and signs release 1.1 off (10.82 mV VDD, 9.12 mV VSS, the
+figures of candidate-01's connected copy). Every figure that rests on a
 macro path is an estimate (section 6).
 
 14 Verification

@@ -27,41 +27,43 @@ cells are not drawn.
 | Release | Commit | Run | Sign-off |
 |---|---|---|---|
 | 1.0 | e5e11ec | release-1.0 | `SIGNOFF PASS`, 29 groups; `--release` 30 groups |
-| 1.1 | not released | candidate-01 at 202d516 | `SIGNOFF FAIL`, 26 passed, grid and ir failed |
+| 1.1 | 92af101 | candidate-02 | `SIGNOFF PASS`, 28 groups; `--release` 30 groups |
 
-Release 1.0 is the signed-off release. It is rebuilt by checking out its
-commit in a fresh clone, `git checkout e5e11ec`, and running `make signoff`
-with an empty build folder (`runs/release-1.0.rst`). Its design, flow and
-constraints are those of commit 85a8336.
+Release 1.0 is rebuilt by checking out its commit in a fresh clone, `git
+checkout e5e11ec`, and running `make signoff` with an empty build folder
+(`runs/release-1.0.rst`). Its design, flow and constraints are those of
+commit 85a8336.
 
-Release 1.1 is not signed off. Its first candidate run, candidate-01, was `make signoff
-SIGNOFF_ARGS=--record VIEWS_RUN=release-1.1` in a fresh clone of commit
-202d516 with an empty build folder, 3 h 34 min from synthesis to the
-read-back. Sign-off passed 26 groups and failed `grid` and `ir`, because
-the delay buffer on the hclk mux's `scan_clk` input had its VDD and VSS pins
-on no net in the database (`global_connect` skips dont_touch cells). Every
-own check passed on `7_eco` and failed on its bad input, and the hand-off
-SDC read back within 0.01 ps of sign-off. Commit 7ee766a fixes the stage,
-and a copy of the layout with the two pins connected passed `grid` and
-`ir` (`signoff run --only grid,ir`). The
-release run has to be repeated at a commit with the fix, so
-`runs/signoff.csv` still holds release 1.0's figures. The RTL is frozen at
-commit 888b17f (specification, section 16).
+Release 1.1 is the signed-off release (`runs/release-1.1.rst`). Its run,
+candidate-02, was `make signoff SIGNOFF_ARGS=--record VIEWS_RUN=release-1.1`
+in a fresh clone of commit 92af101 with an empty build folder, 4 h 21 min
+from synthesis to the read-back. Every own check passed on `7_eco` and
+failed on its bad input, and the hand-off SDC read back within 0.01 ps of
+sign-off. `signoff run signoff/ohp.toml --release -j 8` on that build passed
+30 groups, its record group 16 of 16 figures. It is rebuilt in the same way
+from `git checkout 92af101`. The first candidate, candidate-01 at 202d516,
+failed `grid` and `ir` on the `scan_clk` delay buffer's supply pins
+(`runs/candidate-01.rst`), which commit 7ee766a fixes. `runs/signoff.csv`
+holds candidate-02's figures. The RTL is frozen at commit 888b17f
+(specification, section 16).
+
+Commits after 92af101 add the TTI bank offsets of the skew schedule
+(0de6c95, run cts-05), which are not part of release 1.1.
 
 ![Routed layout, M4 to M7](doc/images/ohp_route.png)
 
-The picture shows M4 to M7 of the candidate-01 GDS (`make picture-route`).
+The picture shows M4 to M7 of the candidate-01 GDS (`make picture-route`). Candidate-02's wire length differs from it by 11 um of 339.6 mm.
 
 ## Targets
 
 The targets of the requirements against what has been measured are listed
-below, for run candidate-01 (commit 202d516) beside run release-1.0.
+below, for run candidate-02 (commit 92af101) beside run release-1.0.
 
-| Target | Requirement | candidate-01 | release-1.0 |
+| Target | Requirement | candidate-02 | release-1.0 |
 |---|---|---|---|
-| core_clk setup, extracted, 5% OCV | no negative slack at 888.9 ps | func +60.9 ps SS, +122.6 TT, +157.7 FF; TNS 0 | +54.4, +137.7, +174.3 |
+| core_clk setup, extracted, 5% OCV | no negative slack at 888.9 ps | func +60.1 ps SS, +123.7 TT, +157.8 FF; TNS 0 | +54.4, +137.7, +174.3 |
 | Hold, every mode | no negative slack | func +27.8 ps SS, +14.5 TT, +6.9 FF; shift and capture +24.5 SS, +14.5 TT, +6.9 FF | +22.6, +13.4, +6.5 in each |
-| Shift and capture modes (scan_clk) | no negative slack | setup +507.0 ps SS, +603.8 TT, +656.0 FF in both | +521.2, +614.1, +663.9 |
+| Shift and capture modes (scan_clk) | no negative slack | setup +506.9 ps SS, +604.6 TT, +656.4 FF in both | +521.2, +614.1, +663.9 |
 | Throughput | one word a cycle | 1000 words per 1000 cycles | the same |
 | Acquisition | ceil(128/POSITIONS) + 2 = 3 frames | within 3 frames at every tested offset (bench acquire) | the same |
 | Size | about 49,000 cells (plan) | 35,614 synthesised, 42,379 placed with buffers and ties; POSITIONS = 128 | 35,614, 42,947 |
@@ -74,7 +76,7 @@ below, for run candidate-01 (commit 202d516) beside run release-1.0.
 | Hold buffers | under 8% of cell area (3.0% targeted) | 3.40% (3,027 buffers, 220.7 um2) | 6.78% (6,008) |
 | Data slew, fanout | 160 ps, 32 (specification, section 10.5) | 159.5 ps SS, 130.5 TT, 123.4 FF; fanout 32 | 304, 303, 319 ps and 122 loads with no limit |
 | Clock slew | 60 ps | 48.3 ps at TT | 47.4 |
-| Static IR drop | 3% a rail, with 3.5 mW a 256x64 and 2 mW a 256x32 macro assumed | 1.55% VDD (10.8 mV), 1.30% VSS on the copy with the buffer's supply pins connected; the layout as built stopped the `ir` group | 1.25% VDD, 1.19% VSS at 81.3 mW |
+| Static IR drop | 3% a rail, with 3.5 mW a 256x64 and 2 mW a 256x32 macro assumed | 1.55% VDD (10.8 mV), 1.30% VSS | 1.25% VDD, 1.19% VSS at 81.3 mW |
 | Power at TT on the workload | reported | 81.55 mW, 32 mW of it assumed macro power (estimate) | 81.28 mW |
 | Router DRC, antennas, opens | none | 0, 0, 0 | the same |
 | DRC, LVS of the GDS | clean | DRC 0 (258 rules on 48 of 238 windows); LVS 0 opens of 42,515 nets, 0 shorts | the same |
@@ -85,7 +87,7 @@ below, for run candidate-01 (commit 202d516) beside run release-1.0.
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; two survivors (runs/bench-01.rst) | the same |
 | Hand-off constraints | readable without the sign-off command | read back within 0.01 ps of sign-off in 9 sessions | the same |
 
-Closed by the work of release 1.1 (run candidate-01 unless named):
+Closed by the work of release 1.1 (run candidate-02 unless named):
 
 * The scan chains are ordered by clock-gate bank, six on core_clk and two
   on hclk, 1,105 to 1,106 and 968 flops, with 50 crossings between banks.
@@ -101,17 +103,17 @@ Closed by the work of release 1.1 (run candidate-01 unless named):
   session of candidate-01 found 10.
 * The chain balance and bank order are checked in every CI run, with a bad
   input that must fail.
+* Release 1.1 signs off from one clean run at its commit, with `--release`
+  (run candidate-02).
 
 Open:
 
-* Release 1.1 is not signed off: the release run must be repeated at a
-  commit carrying 7ee766a. The IR drop of the layout as built was not
-  computed; the copy with the buffer's supplies connected gives 1.55% VDD.
 * Hold buffers are 3.40% of the cell area against the 3.0% targeted. The
   input-port class holds 1,093 (714 on `rx_data`), since the `rx_capture`
   offset never settled and was left out (run cts-04), and the functional
   class grew to 877, 613 of them on the `accepted_tti` to `snap_tti`
-  snapshot copy between two gated banks (runs/candidate-01.rst).
+  snapshot copy between two gated banks (runs/release-1.1.rst). The TTI
+  bank offsets after 92af101 go at that class (run cts-05).
 * The macros have a typical view only, so their paths, power and IR drop
   are estimates.
 * The DRC deck ran on 48 of the die's 238 windows.
