@@ -553,9 +553,9 @@ Group              Clock pins                           Offset    Status
 =================  ===================================  ========  ========
 ``rowbuf_read``    the eight 256x64 macros              -50 ps    applied
 ``queue_read``     the two 256x32 macros                -50 ps    applied
-``tti_accept``     the 512 flops of the TTI accept      +25 ps    applied
+``tti_accept``     the 512 flops of the TTI accept      +25 ps    left out
                    bank
-``tti_capture``    the 512 flops of the TTI capture     +30 ps    applied
+``tti_capture``    the 512 flops of the TTI capture     +30 ps    left out
                    bank
 ``rx_capture``     the 129 rx_data capture registers    -20 ps    left out
 ``merge_loop``     merge registers of both lanes        none      left out
@@ -567,7 +567,7 @@ buffers on every macro input. The paths into the macros pay for it in
 setup, and the read path behind them gains 50 ps that it does not need
 (section 13).
 
-The TTI offsets are applied for hold. The snapshot bank copies the accept
+The TTI offsets were meant for hold. The snapshot bank copies the accept
 bank flop to flop, 512 paths with no logic, and where the tree builder
 leaves the two gated branches the snapshot bank is clocked about 9 ps after
 the accept bank at FF; each copy then needs about 15 ps of hold buffers
@@ -580,6 +580,14 @@ pay for it. A group whose pins are exactly the flops of one clock gate is
 realized by a chain of SLVT tree buffers between the gate and its branch,
 the chain that brings the bank's mean nearest its target, once the macros'
 offsets hang on the tree (run cts-05).
+
+In run candidate-03 (commit 0de6c95), the only full run with the two TTI
+groups, the accept bank's worst pin lay 15.6 ps past its target on the
+routed tree of the first ECO round, against the 15 ps allowed, since the
+chain is chosen on the placement estimate (runs/candidate-03.rst). The two
+rows are therefore left out of the table, as in release 1.1 (92af101). The
+stage that realizes such a group stays in the tree script, and a group
+returns to the table once a run realizes it within 15 ps.
 
 The merge-loop offset is left out. The merge registers have 247 ps of setup
 slack at placement, so a late clock on them buys nothing and would cost

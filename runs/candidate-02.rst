@@ -6,21 +6,20 @@ Run candidate-02 is ``make signoff SIGNOFF_ARGS=--record
 VIEWS_RUN=release-1.1`` in a fresh clone of commit 92af101 with a build
 folder that started empty. Its flow is that of candidate-01 (202d516) with
 commit 7ee766a, which joins the ``scan_clk`` delay buffer to VDD and VSS
-before it is made dont_touch. It ran as the fallback of the release, beside
-run release-1.1, which carries the TTI bank offsets of run cts-05. It ended
-in::
+before it is made dont_touch. It ran beside run candidate-03, which carries the TTI bank offsets of run
+cts-05. It ended in::
 
   SIGNOFF PASS ohp: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
 
 Every own check passed on ``7_eco`` and failed on its bad input, and the
 hand-off SDC read back within 0.01 ps of sign-off in all nine sessions.
-``signoff run --release`` was not run on this build, since the release run
-is release-1.1.
+``signoff run signoff/ohp.toml --release -j 8`` on the same build passed
+30 groups (runs/release-1.1.rst). Candidate-02 signs release 1.1 off.
 
 Time
 ====
 
-The run took 4 h 21 min, with run release-1.1 and a CI run on the same
+The run took 4 h 21 min, with run candidate-03 and a CI run on the same
 machine for most of it: synthesis to scan replacement 3 min, placement
 14 min, clock trees 16 min, global route 14 min, detailed route 1 h 11 min,
 fill and extraction 2 min, ECO round 1 repair 12 min, ECO round 1 route

@@ -86,6 +86,6 @@ against 202). The cause of the ``rx_word`` difference was not traced.
 Next
 ====
 
-The release run carries commit 0de6c95. Its tree stage, global route and
-ECO rounds give the buffers of this change on a routed layout (run
-release-1.1).
+Run candidate-03 carries commit 0de6c95 from a clean clone. Its tree
+stage, global route and first ECO round give the buffers of this change on
+a routed layout (runs/candidate-03.rst).

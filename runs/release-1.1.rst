@@ -30,6 +30,8 @@ Run                     Commit     Result
 candidate-01            202d516    ``SIGNOFF FAIL``: grid and ir, the ``scan_clk``
                                    delay buffer's supply pins on no net
 candidate-02            92af101    ``SIGNOFF PASS``, ``--release`` PASS
+candidate-03            0de6c95    not ended at this record's commit; the TTI
+                                   bank offsets, after the release commit
 ======================  =========  ==============================================
 
 Candidate-01 was started twice; its first start, at d125cb6, was stopped
@@ -103,9 +105,9 @@ Class                                   release-1.0  candidate-02  share
 ======================================  ===========  ============  ==========
 Scan shift, Q to SI or ``scan_out``     2,751        399           0.45%
 D pins on scan_clk, core_clk/hclk pair  1,771        656           0.74%
-D pins on scan_clk, one domain          0            2             0.00%
+D pins on scan_clk, one domain          0            1             0.00%
 From an input port                      1,012        1,093         1.23%
-Functional, core_clk                    474          877           0.98%
+Functional, core_clk                    474          878           0.99%
 Total                                   6,008        3,027         3.40%
 ======================================  ===========  ============  ==========
 
@@ -140,18 +142,62 @@ attempts in this release went at it, each at a class of its own:
    buffers off the input-port class, but its clusters never settled (runs
    cts-04 and candidate-01) and it was left out.
 
-The functional class holds 877, 613 of them on the snapshot copy
+The functional class holds 878, 613 of them in candidate-01 on the snapshot copy
 ``u_section_monitor.accepted_tti`` to ``snap_tti``, which the tree builder
 clocks before the snapshot bank. A fourth attempt, the TTI accept and
 capture banks clocked after the snapshot bank (run cts-05, commit 0de6c95),
 took the tree stage's hold buffers from 1,719 to 1,236 on the same
-placement; it came after the release commit.
+placement, and run candidate-03 at 0de6c95 had 2,355 hold buffers (2.66%
+of its cell area) after its first ECO round, with the functional class at
+257. Candidate-03 had not ended when this record was written, and on its
+routed tree the accept bank's offset was 15.6 ps off at its worst pin
+against the 15 ps allowed (runs/candidate-03.rst). The offsets came after
+the release commit and are not part of release 1.1.
+
+Worst paths
+===========
+
+``scripts/worst_paths.tcl`` gives the worst paths of each mode at SS and
+FF on candidate-02's ``7_eco`` and SPEF, one corner a session, the shift
+mode with the clock-gate Liberty of the views stage.
+
+========  ======  ==========  =========================================================================
+Mode      Corner  Slack       Path
+========  ======  ==========  =========================================================================
+func      SS      +60.1 ps    setup, ``dec_corr_uncorr[4]`` to ``u_corr_queue.capture_uncorr[4]``
+func      FF      +157.8 ps   setup, ``dec_raw_word[0]`` register to the ``dec_raw_word[0]`` port
+func      SS      +27.7 ps    hold, ``u_ahb_regs.tti_accepted[27]`` to ``tti_accepted[91]``, SI
+func      SS      +30.4 ps    hold into a D pin, ``post_data[98]`` to ``u_regenerator.select_data[98]``
+func      FF      +6.9 ps     hold, ``u_section_monitor.accepted_tti[191]`` to ``snap_tti[191]``, D
+shift     SS      +506.9 ps   setup, ``core_rst_n`` to ``u_core_reset_sync.stage[0]``
+shift     FF      +656.4 ps   setup, ``core_rst_n`` to ``u_core_reset_sync.stage[0]``
+shift     SS      +24.5 ps    hold, ``snap_tti[253]`` to ``u_ahb_regs.tti_accepted[253]``, D
+shift     FF      +6.9 ps     hold, ``u_section_monitor.accepted_tti[191]`` to ``snap_tti[191]``, D
+capture   SS      +506.9 ps   setup, ``core_rst_n`` to ``u_core_reset_sync.stage[0]``
+capture   FF      +656.4 ps   setup, ``core_rst_n`` to ``u_core_reset_sync.stage[0]``
+capture   SS      +24.5 ps    hold, ``snap_tti[253]`` to ``u_ahb_regs.tti_accepted[253]``, D
+capture   FF      +6.9 ps     hold, ``u_section_monitor.accepted_tti[191]`` to ``snap_tti[191]``, D
+========  ======  ==========  =========================================================================
+
+The worst functional setup is a port path: ``dec_corr_uncorr`` has the
+580 ps input budget and 284 ps left in the block (Dietikon-OHP
+Specification, section 13), and its capture register sits in the north
+strip. Release 1.0's worst, the core reset register into the enable of the
+``u_config`` clock gate (+54.4 ps), is no longer the limit. The next step
+on it would be the capture register's place or a stronger input buffer.
+The setup figure of the test modes is the 888.9 ps bound on ``core_rst_n``,
+which is no path of ``scan_clk``.
+
+The worst hold of every mode at FF, and the worst functional hold into a D
+pin at FF, is the snapshot copy of the accepted TTI at +6.9 ps after
+repair, so the three modes show the same figure. The repair holds every
+hold path at its 5 ps margin and no more, so what limits the hold figures
+is the number of buffers, not their slack. The next step on that path is
+the TTI bank offsets (runs cts-05 and candidate-03).
 
 What this release does not cover
 ================================
 
 The macros have a typical view only, so their paths, power and IR drop are
 estimates. The DRC deck ran on 48 of the die's 238 windows. Two mutants
-survive (runs/bench-01.rst). The worst paths per mode are those of
-candidate-01 (runs/candidate-01.rst), whose timing is within 1.1 ps of this
-run's.
+survive (runs/bench-01.rst).

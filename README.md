@@ -47,8 +47,11 @@ failed `grid` and `ir` on the `scan_clk` delay buffer's supply pins
 holds candidate-02's figures. The RTL is frozen at commit 888b17f
 (specification, section 16).
 
-Commits after 92af101 add the TTI bank offsets of the skew schedule
-(0de6c95, run cts-05), which are not part of release 1.1.
+Commit 0de6c95 added the TTI bank offsets to the skew schedule (run
+cts-05); their run, candidate-03, realized the accept bank's offset 15.6 ps
+off at its worst pin against 15 ps, and the two rows are left out again, so
+the skew schedule is release 1.1's. The tree script keeps the stage that
+realizes a group of whole clock-gate banks.
 
 ![Routed layout, M4 to M7](doc/images/ohp_route.png)
 
@@ -113,7 +116,13 @@ Open:
   offset never settled and was left out (run cts-04), and the functional
   class grew to 877, 613 of them on the `accepted_tti` to `snap_tti`
   snapshot copy between two gated banks (runs/release-1.1.rst). The TTI
-  bank offsets after 92af101 go at that class (run cts-05).
+  bank offsets after 92af101 (commit 0de6c95, runs cts-05 and
+  candidate-03) take that class to 257 and all hold buffers to 2.66% after
+  the first ECO round, but on the routed tree the accept bank's worst pin
+  is 15.6 ps past its offset, against 15 ps allowed, and candidate-03 has
+  no sign-off result, so the offsets are left out. The chain behind the
+  gate is chosen on the placement estimate; judging it again after global
+  route is the next step.
 * The macros have a typical view only, so their paths, power and IR drop
   are estimates.
 * The DRC deck ran on 48 of the die's 238 windows.
