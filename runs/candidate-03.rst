@@ -11,9 +11,10 @@ placement once trial B of run cts-05 showed the banks 12 ps short of their
 targets, and the run was started again from an empty build folder at
 0de6c95.
 
-The run had reached the second ECO round's detailed route when this record
-was written: round 2 inserted two buffers on one net (a slew repair), so
-the round had to be routed. It has no sign-off result. The figures below
+Round 2 of the ECO inserted two buffers on one net (a slew repair), so the
+round had to be routed. The run was stopped 21 minutes into that route,
+4 h 13 min after its start, to leave the machine to the landing checks, so
+it has no sign-off result. The figures below
 are from its stages up to the first ECO round.
 
 Tree stage

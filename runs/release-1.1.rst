@@ -30,7 +30,7 @@ Run                     Commit     Result
 candidate-01            202d516    ``SIGNOFF FAIL``: grid and ir, the ``scan_clk``
                                    delay buffer's supply pins on no net
 candidate-02            92af101    ``SIGNOFF PASS``, ``--release`` PASS
-candidate-03            0de6c95    not ended at this record's commit; the TTI
+candidate-03            0de6c95    stopped in ECO round 2, no sign-off; the TTI
                                    bank offsets, after the release commit
 ======================  =========  ==============================================
 
@@ -149,7 +149,7 @@ capture banks clocked after the snapshot bank (run cts-05, commit 0de6c95),
 took the tree stage's hold buffers from 1,719 to 1,236 on the same
 placement, and run candidate-03 at 0de6c95 had 2,355 hold buffers (2.66%
 of its cell area) after its first ECO round, with the functional class at
-257. Candidate-03 had not ended when this record was written, and on its
+257. Candidate-03 was stopped in its second ECO round, and on its
 routed tree the accept bank's offset was 15.6 ps off at its worst pin
 against the 15 ps allowed (runs/candidate-03.rst). The offsets came after
 the release commit and are not part of release 1.1.

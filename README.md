@@ -49,7 +49,8 @@ holds candidate-02's figures. The RTL is frozen at commit 888b17f
 
 Commit 0de6c95 added the TTI bank offsets to the skew schedule (run
 cts-05); their run, candidate-03, realized the accept bank's offset 15.6 ps
-off at its worst pin against 15 ps, and the two rows are left out again, so
+off at its worst pin against 15 ps on the routed tree of its first ECO
+round, and the two rows are left out again, so
 the skew schedule is release 1.1's. The tree script keeps the stage that
 realizes a group of whole clock-gate banks.
 
@@ -155,8 +156,8 @@ reset simulation (`scripts/xcheck_reset.sh`), the flow through placement
 floorplan and scan check (`scripts/check_floorplan.py`), the same check on a
 copy with two banks re-entered in chain 0 (`tests/cases/damage_bank.tcl`),
 which must fail, and the document check, and prints a closing line with the
-counts passed and failed. On a clean clone of commit 826950b with an empty
-HOME it took about 18 minutes.
+counts passed and failed. On a clean clone of commit 8766df7 with an empty
+HOME it took about 23 minutes, all seven passing.
 
 ## Building
 
