@@ -160,9 +160,7 @@ report_clock_latency > $report_dir/4_cts_latency_tree.rpt
 # it nearer the mean of their clock's other flops.
 proc flops_below {inst} {
     set found {}
-    set output [$inst findITerm Y]
-    if {$output eq "NULL"} { set output [$inst findITerm GCLK] }
-    set queue [list [$output getNet]]
+    set queue [list [[$inst findITerm Y] getNet]]
     while {[llength $queue] > 0} {
         set net [lindex $queue 0]
         set queue [lrange $queue 1 end]
@@ -481,107 +479,11 @@ proc hang_cluster {name iterms candidates target} {
 }
 
 # ----------------------------------------------------------------------------
-# Offsets of whole clock-gate banks
-# ----------------------------------------------------------------------------
-
-# A group whose pins are exactly the flops below one clock gate is moved as
-# a whole: a short chain of SLVT tree buffers between the gate and its
-# branch, the one that brings the bank's mean nearest its target. The
-# branch below the gate stays as the tree builder made it. Other groups are
-# hung as clusters further down.
-proc gate_of {iterm} {
-    set net [$iterm getNet]
-    while {1} {
-        if {$net eq "NULL"} { return "" }
-        set driver [driver_of $net]
-        if {$driver eq "NULL"} { return "" }
-        set inst [$driver getInst]
-        if {[string match ICG* [[$inst getMaster] getName]]} { return $inst }
-        if {![string match BUFx* [[$inst getMaster] getName]]} { return "" }
-        set net [[$inst findITerm A] getNet]
-    }
-}
-
-proc bank_gate {iterms} {
-    set gate [gate_of [lindex $iterms 0]]
-    if {$gate eq ""} { return "" }
-    set below [lsort [flops_below $gate]]
-    if {$below ne [lsort [lmap iterm $iterms {$iterm getName}]]} { return "" }
-    return $gate
-}
-
-proc bank_mean {iterms} {
-    set sum 0.0
-    foreach iterm $iterms {
-        set value [arrival $iterm]
-        if {![string is double -strict $value] || abs($value) > 1e6} {
-            error "bank offset: no arrival at [$iterm getName]"
-        }
-        set sum [expr {$sum + $value}]
-    }
-    return [expr {$sum / [llength $iterms]}]
-}
-
-proc build_bank_delay {gate name stages last} {
-    set block [ord::get_db_block]
-    set output [[$gate findITerm GCLK] getNet]
-    set loads {}
-    foreach iterm [$output getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        lappend loads $iterm
-        $iterm disconnect
-    }
-    lassign [$gate getLocation] x y
-    set net $output
-    set chain {}
-    for {set stage 1} {$stage <= $stages} {incr stage} {
-        set cell [expr {$stage == $stages ? $last : "BUFx2_ASAP7_75t_SL"}]
-        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${name}_$stage]
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
-        [$inst findITerm A] connect $net
-        set net [odb::dbNet_create $block ${name}_net_$stage]
-        $net setSigType CLOCK
-        [$inst findITerm Y] connect $net
-        lappend chain $inst $net
-    }
-    foreach iterm $loads { $iterm connect $net }
-    est::estimate_parasitic_net [sta::find_net [$output getName]]
-    foreach {inst net} $chain { est::estimate_parasitic_net [sta::find_net [$net getName]] }
-    return [list $output $loads $chain]
-}
-
-proc remove_bank_delay {built} {
-    lassign $built output loads chain
-    foreach iterm $loads { $iterm disconnect }
-    foreach {inst net} $chain {
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $net
-    }
-    foreach iterm $loads { $iterm connect $output }
-    est::estimate_parasitic_net [sta::find_net [$output getName]]
-}
-
-# The banks are moved once the macros hang on the tree, since hanging them
-# loads the upper tree and moves the flops' mean that the targets count from.
-set cluster_rows {}
-set bank_rows {}
-foreach row $schedule {
-    lassign $row group iterms offset
-    set gate [bank_gate $iterms]
-    if {$gate eq ""} {
-        lappend cluster_rows $row
-    } else {
-        lappend bank_rows [list $group $iterms $offset $gate]
-    }
-}
-
-# ----------------------------------------------------------------------------
 # Offsets and macro clock pins on the tree
 # ----------------------------------------------------------------------------
 
 set clusters {}
-foreach row $cluster_rows {
+foreach row $schedule {
     lassign $row group iterms offset
     foreach cluster [clusters_of $iterms] {
         set first [lindex $cluster 0]
@@ -664,42 +566,6 @@ proc settle_clusters {} {
 set ::sta_crpr_enabled 0
 hang_clusters 0.0
 settle_clusters
-
-# Banks to their targets. Clock-pin arrivals only are read while the chains
-# are tried, so pessimism removal stays off until they are legalized.
-set means [flop_means]
-foreach row $bank_rows {
-    lassign $row group iterms offset gate
-    set target [expr {[dict get $means [clock_of [[$gate findITerm GCLK] getNet]]] + $offset}]
-    set before [bank_mean $iterms]
-    set best [list [expr {abs($before - $target)}] 0 ""]
-    foreach stages {1 2 3 4} {
-        foreach last {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} {
-            set built [build_bank_delay $gate offset_${group} $stages $last]
-            set error [expr {abs([bank_mean $iterms] - $target)}]
-            remove_bank_delay $built
-            if {$error < [lindex $best 0]} { set best [list $error $stages $last] }
-        }
-    }
-    lassign $best error stages last
-    if {$stages > 0} { build_bank_delay $gate offset_${group} $stages $last }
-    puts [format "Bank offset %-12s %-46s %d flops, target %6.1f ps, %6.1f before, %6.1f after (%d stages, last %s)" \
-        $group [$gate getName] [llength $iterms] $target $before [bank_mean $iterms] $stages $last]
-}
-global_connect
-foreach inst [$block getInsts] {
-    if {![string match offset_* [$inst getName]]} continue
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-            error "offsets: [$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
-        }
-    }
-}
-detailed_placement
-estimate_parasitics -placement
-foreach inst [$block getInsts] {
-    if {[string match offset_* [$inst getName]]} { $inst setPlacementStatus FIRM }
-}
 set ::sta_crpr_enabled 1
 
 puts "Mean flop arrival: [flop_means]"
