@@ -112,26 +112,6 @@ Total                                   6,008        3,027         3.40%
 ======================================  ===========  ============  ==========
 
 The target of 3.0% is missed by 0.40 points, about 360 buffers. Three
-attempts went at it, each at a class of its own:
-
-#. Chains by clock-gate bank took the scan shift class from 2,751 to 399.
-#. The ``scan_clk`` delay chosen by the hold deficit took the core_clk/hclk
-   pair class from 1,771 to 656. The rest is the derate on the unshared
-   parts of the two trees, about 2 x 5% of 200 ps at FF in each direction.
-#. The ``rx_capture`` offset was to take most of the 714 ``rx_data``
-   buffers off the input-port class, but its clusters never settled (run
-   cts-04 and the first start above) and it was left out.
-
-The functional class grew by 403. Of its 877 buffers, 613 sit on the
-snapshot copy ``u_section_monitor.accepted_tti`` to ``snap_tti``, a
-flop-to-flop path from the TTI accept bank into the snapshot bank, which
-the tree builder now clocks later than the accept bank. The next step on it
-is to balance the two gated branches at the tree stage, with a delay buffer
-at the root of the accept branch. The next step on the input ports is an offset realized
-by one branch for all 129 ``rx_word`` registers, placed together, in place
-of 34 clusters on their old leaves.
-
-The target of 3.0% is missed by 0.40 points, about 360 buffers. Three
 attempts in this release went at it, each at a class of its own:
 
 #. Chains by clock-gate bank took the scan shift class from 2,751 to 399.
@@ -152,7 +132,9 @@ of its cell area) after its first ECO round, with the functional class at
 257. Candidate-03 was stopped in its second ECO round, and on its
 routed tree the accept bank's offset was 15.6 ps off at its worst pin
 against the 15 ps allowed (runs/candidate-03.rst). The offsets came after
-the release commit and are not part of release 1.1.
+the release commit and are not part of release 1.1. The next step on the
+input ports is an offset realized by one branch for all 129 ``rx_word``
+registers, placed together, in place of 34 clusters on their old leaves.
 
 Worst paths
 ===========

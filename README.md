@@ -115,7 +115,7 @@ Open:
 * Hold buffers are 3.40% of the cell area against the 3.0% targeted. The
   input-port class holds 1,093 (714 on `rx_data`), since the `rx_capture`
   offset never settled and was left out (run cts-04), and the functional
-  class grew to 877, 613 of them on the `accepted_tti` to `snap_tti`
+  class grew to 878, 613 of them on the `accepted_tti` to `snap_tti`
   snapshot copy between two gated banks (runs/release-1.1.rst). The TTI
   bank offsets after 92af101 (commit 0de6c95, runs cts-05 and
   candidate-03) take that class to 257 and all hold buffers to 2.66% after
