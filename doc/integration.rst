@@ -13,12 +13,10 @@ the west, the RS(255,239) decoder sits to the north, the RS encoder to the
 east, and the companion, the fabric, the clocks and the tester reach it from
 the south.
 
-Each figure below names the run that produced it. The figures of run
-candidate-01 come from its sign-off report, its own checks and the views that
-``make views`` wrote in that run. Run candidate-02, which signs release 1.1
-off, repeated it at commit 92af101 with the same figures within 1.1 ps of
-setup (runs/release-1.1.rst); its IR drop, power and hand-off set are given
-where they are named.
+Each figure below names the run that produced it. The figures of release
+1.1 come from run candidate-02, which signed the release off at commit
+92af101. They were read from its sign-off report, its own checks, its scan
+shift simulation and the views that ``make views`` wrote in that run.
 
 2 Clocks
 ========
@@ -28,17 +26,17 @@ where they are named.
 
 The block takes three clocks and generates none. The mean arrival of each
 clock at the block's registers, measured from the clock pin with extracted
-parasitics, is given below (run candidate-01).
+parasitics, is given below (run candidate-02).
 
 ============  =========  ==================  =========  =========  =========
 Clock         Frequency  Mode                SS         TT         FF
 ============  =========  ==================  =========  =========  =========
 ``core_clk``  1.125 GHz  functional          272.0 ps   208.5 ps   174.0 ps
-``hclk``      250 MHz    functional          244.7 ps   188.0 ps   156.5 ps
+``hclk``      250 MHz    functional          244.8 ps   188.1 ps   156.6 ps
 ``scan_clk``  100 MHz    shift and capture   314.8 ps   237.3 ps   195.0 ps
 ============  =========  ==================  =========  =========  =========
 
-The spread of the arrivals at SS is given below (run candidate-01). The macros
+The spread of the arrivals at SS is given below (run candidate-02). The macros
 of the skew schedule take their clock 50 ps early on purpose, so they fall
 outside the spread of the flops.
 
@@ -46,7 +44,7 @@ outside the spread of the flops.
 Clock         Registers                   Earliest      Latest
 ============  ==========================  ============  =============
 ``core_clk``  6,632 flops without offset  254.4 ps      315.9 ps
-``hclk``      1,936 flops                 252.3 ps      276.4 ps
+``hclk``      1,936 flops                 252.1 ps      276.3 ps
 ============  ==========================  ============  =============
 
 The core_clk insertion delay is at most 350 ps, scheduled offsets included.
@@ -72,8 +70,8 @@ Clock         Registers to balance against the block's mean arrival
 
 A difference between the chip's arrival and the block's mean comes out of
 the budget of the port on one side and adds to it on the other. The block's
-own port registers lie within 19.7 ps of its mean core_clk arrival at FF
-(run candidate-01). ``hclk`` and ``scan_clk`` are asynchronous to
+own port registers lie within 19.8 ps of its mean core_clk arrival at FF
+(run candidate-02). ``hclk`` and ``scan_clk`` are asynchronous to
 ``core_clk``, and the chip needs no phase relation between them.
 
 3 Port budgets
@@ -141,7 +139,7 @@ Each interface sits on the edge that faces its neighbour, with its pins in
 bus order, lowest bit first. The pins are 0.24 x 0.024 um on M4 at the
 west and east edges and 0.024 x 0.24 um on M5 at the north and south edges,
 on the 0.048 um track grid. The 568 signal pins are placed as listed below,
-with coordinates from the die's lower left corner (LEF of run candidate-01).
+with coordinates from the die's lower left corner (LEF of run candidate-02).
 
 =====  =====  ==============================================  ====  ========================
 Edge   Layer  Interfaces                                      Pins  Span (um)
@@ -190,10 +188,11 @@ M6       horizontal  0.288       5.40 um   straps
 M7       vertical    0.544       10.80 um  straps and supply pins
 =======  ==========  ==========  ========  ====================================
 
-The supply pins are 16 VDD and 16 VSS straps on M7, each 0.544 um wide and
-running from y 2.15 to 129.61 um. A VDD strap and its VSS neighbour stand
-1.18 um apart, centre to centre, and each pair repeats every 10.80 um from
-x 4.16 um. The chip grid on M8 and M9 must land on every one of them.
+In the LEF of run candidate-02 the supply pins are 16 VDD and 16 VSS straps
+on M7, each 0.544 um wide and running from y 2.15 to 129.61 um. A VDD strap
+and its VSS neighbour stand 1.18 um apart, centre to centre, and each pair
+repeats every 10.80 um from x 4.16 um. The chip grid on M8 and M9 must land
+on every one of them.
 
 5.2 IR drop
 -----------
@@ -234,18 +233,18 @@ check. In the shift and capture modes one clock drives both trees, so those
 paths are ordinary paths of ``scan_clk`` and are timed for setup and hold.
 The flops take their scan input in shift and their D input in capture.
 
-Run candidate-01 timed the three modes at SS, TT and FF with extracted
+Run candidate-02 timed the three modes at SS, TT and FF with extracted
 parasitics and 5% OCV. The worst slack of each mode is listed below.
 
 =============  ==========  ==========  ==========
 Check          SS          TT          FF
 =============  ==========  ==========  ==========
-func setup     +60.9 ps    +122.6 ps   +157.7 ps
-func hold      +27.8 ps    +14.5 ps    +6.9 ps
-shift setup    +507.0 ps   +603.8 ps   +656.0 ps
-shift hold     +24.5 ps    +14.5 ps    +6.9 ps
-capture setup  +507.0 ps   +603.8 ps   +656.0 ps
-capture hold   +24.5 ps    +14.5 ps    +6.9 ps
+func setup     +60.1 ps    +123.7 ps   +157.8 ps
+func hold      +27.7 ps    +14.4 ps    +6.9 ps
+shift setup    +506.9 ps   +604.6 ps   +656.4 ps
+shift hold     +24.5 ps    +14.4 ps    +6.9 ps
+capture setup  +506.9 ps   +604.6 ps   +656.4 ps
+capture hold   +24.5 ps    +14.4 ps    +6.9 ps
 =============  ==========  ==========  ==========
 
 The worst paths of the shift and capture modes are the same, so their
@@ -258,7 +257,7 @@ The block is full scan with 8,568 scan flops (``SDFHx1``) on eight chains,
 each ordered by clock-gate bank (Dietikon-OHP Specification, section 12).
 Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``, and no chain crosses
 between the two clock domains. The chain lengths are listed below (run
-candidate-01).
+candidate-02).
 
 =========  ============  ======
 Chain      Domain        Flops
@@ -275,7 +274,7 @@ Chain      Domain        Flops
 
 A shift of 1,106 cycles loads every chain. The chain order is that of the
 hand-off netlist. Every chain shifted a pseudo-random pattern without error
-in the scan shift simulation of run candidate-01.
+in the scan shift simulation of run candidate-02.
 
 8 Resets
 ========
@@ -393,7 +392,7 @@ The clock-gate cells (``ICGx*``) of the kit's Liberty carry the condition
 unconditioned arc and passes no rising edge through any clock gate, without
 a warning. With the Liberty as issued, 5,731 of the 8,588 register clock
 pins on ``scan_clk`` are then left untimed in the shift mode (run
-candidate-01). To time the shift mode as sign-off does, read the clock-gate
+candidate-02). To time the shift mode as sign-off does, read the clock-gate
 cells from a copy of the sequential Liberty without that condition on the
 GCLK arc, as the read-back does. The functional and capture modes hold
 ``scan_en`` at 0 and are not affected.

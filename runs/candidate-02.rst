@@ -29,8 +29,10 @@ the read-back 34 min.
 Figures
 =======
 
-Every figure equals candidate-01's within the rounding of the last digit
-but these, which follow from the routing of the two supply pins:
+The figures that moved by more than the rounding of the last digit from
+candidate-01's follow from the routing of the two supply pins, and are
+given below. The hclk arrivals and spread and the port-register skew at FF
+moved by 0.1 to 0.2 ps.
 
 ==============================  ==============  ==============
 Figure                          candidate-01    candidate-02
@@ -38,6 +40,8 @@ Figure                          candidate-01    candidate-02
 Static IR drop, VDD             not computed    1.55% (10.8 mV)
 func setup at SS                +60.9 ps        +60.1 ps
 func setup at TT                +122.6 ps       +123.7 ps
+shift and capture setup at TT   +603.8 ps       +604.6 ps
+hold at TT, every mode          +14.5 ps        +14.4 ps
 Nets rerouted by the ECO        4,258           4,249
 Wire length                     339.60 mm       339.59 mm
 ==============================  ==============  ==============

@@ -54,7 +54,7 @@ and 5% OCV, is given below beside release 1.0. TNS is 0 everywhere.
 Figure           1.0 SS      1.1 SS      1.0 FF      1.1 FF
 ===============  ==========  ==========  ==========  ==========
 func setup       +54.4 ps    +60.1 ps    +174.3 ps   +157.8 ps
-func hold        +22.6 ps    +27.8 ps    +6.5 ps     +6.9 ps
+func hold        +22.6 ps    +27.7 ps    +6.5 ps     +6.9 ps
 shift setup      +521.2 ps   +506.9 ps   +663.9 ps   +656.4 ps
 shift hold       +22.6 ps    +24.5 ps    +6.5 ps     +6.9 ps
 capture setup    +521.2 ps   +506.9 ps   +663.9 ps   +656.4 ps
@@ -74,7 +74,7 @@ Power at TT on the workload            81.28 mW                    81.55 mW
 Wire length, vias                      314.2 mm, 418,313           339.6 mm, 428,491
 core_clk insertion, offsets included   304.1 ps                    315.9 ps (limit 350)
 core_clk skew, flops without offset    42.8 ps                     61.5 ps (limit 80)
-hclk skew                              22.0 ps                     24.1 ps (limit 80)
+hclk skew                              22.0 ps                     24.2 ps (limit 80)
 Offsets, worst error at SS             13.2 ps                     9.1 ps (limit 15)
 Port-register skew, core_clk at SS     22.0 ps                     24.0 ps (limit 44.4)
 Clock slew at TT                       47.4 ps                     48.3 ps (limit 60)
