@@ -364,7 +364,7 @@ registers read back the value written, not the committed one.
 Address         Name              Access     Reset        Fields
 ==============  ================  =========  ===========  ==========================================================
 0x000           ID                RO         0x4F48_5001
-0x004           CONTROL           RW shadow  0x0000_0000  [0] LCK, [1] OCI, [2] FORCE_AIS, [3] TIM_ENABLE
+0x004           CONTROL           RW shadow  0x0000_0000  [0] LCK, [1] OCI, [2] FORCE_AIS, [3] TIM_ENABLE, [5:4] TIM_MODE
 0x008           COMMIT            W, R       0x0000_0000  a write starts a commit, read [0] commit pending
 0x00C           SNAPSHOT          W          0x0000_0000  a write starts a snapshot, reads 0
 0x010           STATUS            RO         levels       [0] OOF, [1] dLOF, [2] dLOM, [3] dAIS, [4] dBDI, [5] dIAE,
@@ -388,6 +388,32 @@ word *n*, at address base + 4n. The defects in STATUS are the core's levels
 after two hclk flops, so a read returns them two or three hclk cycles late.
 The persistence fields and their meaning are given in the Specification,
 sections 3.1 and 3.2.
+
+TIM_MODE selects what dTIM compares at each acceptance of a TTI, with the
+detection modes of ITU-T G.798 (*Characteristics of optical transport
+network hierarchy equipment functional blocks*), clause 6.2.2.1. Its values
+are listed below.
+
+========  ===================================================
+TIM_MODE  dTIM at an acceptance
+========  ===================================================
+0         SAPI or DAPI differs (bytes 0 to 31), after reset
+1         SAPI differs (bytes 0 to 15)
+2         DAPI differs (bytes 16 to 31)
+3         clear, no comparison
+========  ===================================================
+
+TIM_MODE is committed with the other shadow registers, but it takes effect
+at the next acceptance and not at the commit. Until then dTIM keeps its
+value, and so do STATUS[7], IRQ_STATUS[7], the AIS that dTIM raises with
+TIM_ENABLE and ``cmp_bdi_out``. At that acceptance dTIM takes the new mode's
+result, and these follow it as they follow any change of dTIM. Mode 3
+therefore clears dTIM at the next acceptance, not at the commit. The core
+copies the shadow registers during the wait states of the COMMIT access, so
+an acceptance that falls within those wait states can use either mode.
+
+Release 1.1 had no TIM_MODE. CONTROL[5:4] read 0 and ignored writes, and
+dTIM compared SAPI and DAPI, as mode 0 does.
 
 6.5 Interrupts
 --------------
