@@ -204,7 +204,62 @@ The cases below showed no fault.
 +------------------------------------------------------+----------------------------------------------------------+
 
 
-4 Cases without a fault
+4 ECO review of release 1.2
+===========================
+
+The plan of the TIM_MODE ECO (Specification, section 17) was reviewed
+against the requirements by working cases through it on the placed
+database of run tim-mode-01: the new bits across the commit crossing and
+its crossing entries, the new flops' clocks and scan, the cone into the
+dTIM comparison behind the accept bank, hold at FF on the new paths, the
+[frozen] exceptions, the targets and the test list. The findings are listed
+below with their fixes.
+
++--------+----------------------------------------------------------+----------+----------------------------------------------------+--------------------------------+
+| No.    | Failing case                                             | Severity | Fix                                                | Covered by                     |
++========+==========================================================+==========+====================================================+================================+
+| E1     | The patch reused the nets of the input ports hwdata[4],  | serious  | eco_patch.py never reuses an input port's own net  | patch of run tim-mode-02,      |
+|        | hwdata[5] and hresetn for three new gates, ahead of the  |          | and prefers a net that logic drives, then a buffer | sign-off electrical and slack  |
+|        | ports' input and hold buffers. The ports then drove an   |          | output that logic reads (Specification, section    | of the ECO                     |
+|        | OA211x2 each, against the port buffer rule, and the new  |          | 17.2).                                             |                                |
+|        | shadow flops' D pins had -32.5 ps of hold at FF before   |          |                                                    |                                |
+|        | repair.                                                  |          |                                                    |                                |
++--------+----------------------------------------------------------+----------+----------------------------------------------------+--------------------------------+
+| E2     | The base's rounds start with an 8 ps hold margin and     | serious  | The patch's paths are repaired before its route,   | goals of the ECO's sign-off,   |
+|        | release 1.1 ends at +6.9 ps at FF, so round 1 would      |          | and the rounds hold 6 ps from the first, as        | run tim-mode-02                |
+|        | repair 86 of release 1.1's own endpoints (12 func, 37    |          | release 1.1's last round did. Only the nets on the |                                |
+|        | shift, 37 capture) and route with all 2,649 nets off     |          | changed cells are taken up for pin access.         |                                |
+|        | their access points taken up, about 3,500 nets against   |          |                                                    |                                |
+|        | the ceiling of 1,320.                                    |          |                                                    |                                |
++--------+----------------------------------------------------------+----------+----------------------------------------------------+--------------------------------+
+| E3     | The ceiling of 245 added cells left 49 for repair, and   | moderate | Ceiling derived again from the patch's seven new   | goals of the ECO's sign-off    |
+|        | round 1's 8 ps margin alone would add about 37 hold      |          | scan links and its reused nets: at most 220        |                                |
+|        | buffers away from the patch.                             |          | (Specification, section 17.3).                     |                                |
++--------+----------------------------------------------------------+----------+----------------------------------------------------+--------------------------------+
+| E4     | A ceiling of 210 removed cells allowed removals that the | minor    | Ceiling of 191.                                    | frozen and goals of the ECO's  |
+|        | [frozen] placement item fails, since its exceptions are  |          |                                                    | sign-off                       |
+|        | exactly the 191 swept cells.                             |          |                                                    |                                |
++--------+----------------------------------------------------------+----------+----------------------------------------------------+--------------------------------+
+| E5     | No bench case told the committed TIM_MODE from the       | moderate | A case writes a new TIM_MODE and lets an           | ``+test=tti`` and              |
+|        | shadow at an acceptance, so a mutant with the committed  |          | acceptance pass before the commit, and the hresetn | ``+test=reset_fabric`` of the  |
+|        | mode loaded every cycle, or the monitor fed from the     |          | case runs to the next acceptance.                  | patched bench, mutants of the  |
+|        | shadow, would survive.                                   |          |                                                    | ECO                            |
++--------+----------------------------------------------------------+----------+----------------------------------------------------+--------------------------------+
+| E6     | Mutants and coverage of the patched RTL were not in CI,  | minor    | CI runs lock, design, bench, mutants and coverage  | CI step tim-mode-function      |
+|        | and the registers run checked CONTROL with a mask of     |          | of the ECO's configuration, and the model and the  |                                |
+|        | four bits.                                               |          | registers run check six bits.                      |                                |
++--------+----------------------------------------------------------+----------+----------------------------------------------------+--------------------------------+
+| E7     | Chains 0 and 7 grow by two flops each, and no document   | minor    | Lengths given in the Specification, section 17.2,  | scan shift simulation of the   |
+|        | gave the new lengths that the tester's patterns need.    |          | and the integration notes.                         | ECO                            |
++--------+----------------------------------------------------------+----------+----------------------------------------------------+--------------------------------+
+
+The crossing of the new bits (held data under the commit, 500 ps bound and
+no hold check by clock, setup +384 ps), the new flops' clock leaves and
+chain links, the loads, slew and timing of the 419 reused nets
+(``d_tim`` setup +354 ps at SS), the [frozen] exceptions and the absence
+of a renamed or removed register showed no fault.
+
+5 Cases without a fault
 =======================
 
 The cases below were worked through on paper against the plan and showed no
@@ -250,7 +305,7 @@ fault. Each is now tested by the bench run or flow run listed.
 | Static IR drop                                       | run release-1.0 (1.25% VDD, 1.19% VSS)                   |
 +------------------------------------------------------+----------------------------------------------------------+
 
-5 Surviving mutants
+6 Surviving mutants
 ===================
 
 Two mutants of the draw survive (run bench-01, taken up again in run
@@ -277,7 +332,7 @@ bench-03). They stay listed here with the reason that no check is added.
 |        |                                                    | refuses.                                             |
 +--------+----------------------------------------------------+------------------------------------------------------+
 
-6 Open
+7 Open
 ======
 
 The capture mode has its constraints (``constraints/ohp_capture.sdc``) and

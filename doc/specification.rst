@@ -209,9 +209,20 @@ frame goes to index MFAS[5:0] of the received MFAS. A TTI is accepted when
 the same 64 bytes arrive in TTI_MATCH consecutive multiframes (1 to 15, and
 0 acts as 1). A frame that is not good, or a gap in the MFAS index, breaks
 the multiframe and restarts the match count. The defect persistence skips a
-frame that is not good. dTIM compares bytes 0 to 31 (SAPI and DAPI) of the
-accepted TTI with the expected TTI at each acceptance, and is clear until
-the first one.
+frame that is not good.
+
+At each acceptance dTIM takes the result of the detection mode that
+CONTROL.TIM_MODE selects, as ITU-T G.798, clause 6.2.2.1 defines the modes.
+Mode 0 compares bytes 0 to 31 (SAPI and DAPI) of the accepted TTI with the
+expected TTI, mode 1 bytes 0 to 15 (SAPI), mode 2 bytes 16 to 31 (DAPI),
+and mode 3 compares nothing, so dTIM is clear. dTIM is clear after a core
+reset until the first acceptance. The comparison registers dTIM in the
+second cycle after the accepted TTI is loaded, with the committed mode of
+that cycle, so a commit that changes the mode takes effect at the next
+acceptance. The bus view of this rule, and of STATUS, IRQ_STATUS, the AIS
+and ``cmp_bdi_out`` across such a commit, is given in the Interface,
+section 6.4. Release 1.1 compared SAPI and DAPI at every acceptance, which
+is mode 0.
 
 The defects and their persistence are listed below. Each count is taken from
 the register field named, and a value of 0 acts as 1.
@@ -223,7 +234,7 @@ dBDI     DEFECT_PERSIST[7:0]    BDI = 1 in N consecutive frames sets, BDI = 0 in
 dIAE     DEFECT_PERSIST[15:8]   IAE = 1 in N frames sets, IAE = 0 in N frames clears
 dBIAE    DEFECT_PERSIST[23:16]  BEI/BIAE = 1011 in N frames sets, any other value in N clears
 dAIS     DEFECT_PERSIST[31:24]  N consecutive AIS intervals set, N non-AIS intervals clear
-dTIM     TTI_MATCH              accepted SAPI and DAPI differ from the expected ones
+dTIM     TTI_MATCH              the fields that TIM_MODE selects differ from the expected ones
 =======  =====================  ==============================================================
 
 The AIS detector runs on the raw ingress and needs no alignment. For every
@@ -586,8 +597,10 @@ groups, the accept bank's worst pin lay 15.6 ps past its target on the
 routed tree of the first ECO round, against the 15 ps allowed, since the
 chain is chosen on the placement estimate (runs/candidate-03.rst). The two
 rows are therefore left out of the table, as in release 1.1 (92af101). The
-stage that realizes such a group stays in the tree script, and a group
-returns to the table once a run realizes it within 15 ps.
+stage that realizes such a group (commits 19fe9ae and 0de6c95) is taken out
+of the tree script again, so that make rebuilds release 1.1's database for
+the ECO of section 17. A group can return once a run realizes it within
+15 ps.
 
 The merge-loop offset is left out. The merge registers have 247 ps of setup
 slack at placement, so a late clock on them buys nothing and would cost
@@ -665,7 +678,8 @@ flags. The macros keep their contents, which are not used because no slot is
 good. The hclk side keeps its shadow registers, snapshot copies and interrupt
 state, shows the reset in STATUS, and ends commit and snapshot accesses with
 ERROR. When the reset ends, the hclk side starts a commit by itself
-(section 9.4).
+(section 9.4), which restores the shadow's TIM_MODE along with the rest of
+the configuration. dTIM stays clear until the first acceptance after that.
 
 After the reset the first valid word fills the aligner's window and the
 second is row 0, word 0 of the flywheel (section 3.1). The egress follows the
@@ -677,8 +691,9 @@ ingress at once and carries AIS until rows written in frame reach slot R.
 ``hresetn`` returns every hclk register to its reset value, and the shadow
 registers differ from the committed configuration from then on. The core
 keeps its committed configuration, its counters and its traffic, and no
-commit takes place. Section 9.2 gives the outcome for a commit that is in
-progress when ``hresetn`` is asserted.
+commit takes place. CONTROL then reads 0, TIM_MODE included, while dTIM goes
+on with the committed mode until the next commit. Section 9.2 gives the
+outcome for a commit that is in progress when ``hresetn`` is asserted.
 
 8.4 Both resets
 ---------------
@@ -755,6 +770,7 @@ core_clk period.
 Signal                         Direction  Method
 =============================  =========  ===========================================
 shadow registers (1,128 bits)  to core    held data under the commit handshake
+TIM_MODE shadow (2 bits)       to core    held data under the commit handshake
 counters and TTI (704 bits)    to hclk    held data under the snapshot handshake
 commit and snapshot requests   to core    toggles through ``ohp_sync``
 commit and snapshot acks       to hclk    toggles through ``ohp_sync``
@@ -1264,3 +1280,125 @@ One RTL change has been made since the freeze:
   changes no behaviour; the bench runs on it in every CI run. With it, the
   rtl group passed 6 of 6 items on the placed database of run cts-03, and
   the tree stage needed the fix recorded there.
+
+17 TIM detection mode ECO
+=========================
+
+Release 1.2 adds TIM_MODE (section 3.2 and the Interface, section 6.4) to
+release 1.1 as an ECO on the routed database. The RTL, bench and scripts of
+release 1.1 stay as they are, so that make rebuilds its database from
+commit 92af101's sources, and the change is made on that database.
+
+17.1 Patch
+----------
+
+``eco/tim_mode.patch`` changes ``rtl/`` and ``tb/``, and make applies it to
+a copy under ``build/tim_mode/src``. Every existing register keeps its name
+and width, and the new field is held in registers of its own, so that the
+shadow bus ``cfg_bus`` keeps its 1,128 bits and their positions. The
+registers of the change are listed below.
+
+=====================================  ===========  ==============================================
+Register (netlist name)                Clock        Function
+=====================================  ===========  ==============================================
+``cfg_bus_tim_mode[1:0]``              hclk         TIM_MODE shadow, written with CONTROL
+``cfg_tim_mode[1:0]``                  core_clk     committed TIM_MODE, loaded with the commit
+``d_tim``                              core_clk     takes the mode's result at each acceptance
+``hrdata[5:4]``                        hclk         CONTROL reads TIM_MODE in these bits
+=====================================  ===========  ==============================================
+
+The committed mode is an ``ohp_reg_bank`` of two bits with the commit's
+load, so its clock gate has the same enable as the committed
+configuration's. The ECO therefore puts the two flops on that gate's tree
+and adds no clock gate. The shadow bits are written with CONTROL's other
+bits and sit on the ungated hclk tree with them.
+
+17.2 ECO stage
+--------------
+
+``flow/tim_mode.sh`` (make target ``tim-mode``) starts from
+``build/ohp/7_eco.odb``, release 1.1's final database as make rebuilds it,
+and writes ``build/tim_mode/7_eco.*``.
+
+1. The patched RTL is synthesized with ``flow/synth.tcl``, unchanged, into
+   ``build/tim_mode/1_synth.v``.
+2. ``flow/eco_patch.py`` simulates both netlists on the same 18,432
+   patterns (half of them drawn sparse, so that wide AND and OR cones are
+   not constant), with the registers, ports and macro outputs as inputs.
+   A register whose next state differs, or that is new, gets the cone of
+   the resynthesized netlist, cut at every net whose function the routed
+   netlist already has. Of several such nets, one that logic drives is
+   taken, then a buffer output that logic reads, and an input port's own
+   net never, since it reaches only the port's input and hold buffers. The
+   gates left without loads are swept. A second simulation on other
+   patterns compares every register and output of the patched netlist
+   with the resynthesized one, and a difference stops the stage.
+   Equivalence is proved by sign-off.
+3. A new flop is a scan flop on the leaf clock net of the nearest flop of
+   its bank (the same clock gate, or the ungated tree of its clock), and
+   is stitched into that flop's chain just after it.
+4. ``flow/tim_mode.tcl`` places the new cells at the centre of their pins
+   and legalizes them with every start cell locked, after a global route
+   that gives every net its guide.
+5. ``flow/eco_repair.tcl`` repairs the three modes, one a session, with
+   the patch's nets estimated from their global route and every other net
+   extracted, at release 1.1's first-round hold margin of 8 ps.
+6. ``flow/eco_route.tcl`` routes the changed nets incrementally, with the
+   nets whose wiring meets a pin of the changed cells away from its access
+   points (``flow/eco_neighbours.py``), and then fills, extracts and
+   streams the GDS.
+7. ``flow/eco.sh`` runs release 1.1's timing and hold rounds on the result
+   with a hold margin of 6 ps from the first round. The start database is
+   release 1.1's converged result, whose last round held 6 ps, so the
+   rounds repair the patch's paths and leave release 1.1's endpoints
+   between 6 and 8 ps as they were signed off.
+
+The base's scripts in steps 5 to 7 run unchanged in a work folder whose
+``build/ohp`` holds the patched database, and whose RTL, bench and design
+file are the patched ones. The views, own checks and read-back of the ECO
+run there too.
+
+The new flops lengthen two chains. Chain 0 takes the two committed bits
+after ``cfg_tti_expected[147]`` and grows from 1,105 to 1,107 flops, and
+chain 7 takes the two shadow bits after ``cfg_bus[2]`` and ``cfg_bus[102]``
+and grows from 968 to 970. Each chain gains two inversions, so its parity
+is unchanged, and it crosses no new bank boundary.
+
+17.3 Targets
+------------
+
+The targets of the ECO are derived from the resynthesized difference that
+step 2 reports before anything is placed, given below.
+
+============================================  =======
+Figure of the patch (``tim_mode_patch.rpt``)  Count
+============================================  =======
+registers added                               4
+registers whose next state changed            3
+cells added (192 gates, 4 scan flops)         196
+cells swept                                   191
+routed nets reused as cone inputs             419
+connections of start cells changed            6
+nets changed (new, rewired or removed)        879
+============================================  =======
+
+The patch adds seven scan links, four into a new flop and three out of
+one, each between two flops less than 2 um apart, so each may need hold
+buffers in the shift mode. The targets below are goals of the ECO's
+sign-off configuration.
+
+==================  ========  ==========================================================
+Figure              Target    Derivation
+==================  ========  ==========================================================
+``cells_moved``     0         every start cell is locked while the new cells are placed
+``cells_added``     at most   the patch's 196 cells, two hold buffers on each of the
+                    220       seven new scan links, and ten buffers for the repair of
+                              the 419 reused nets, each of which gains loads
+``cells_removed``   at most   the 191 swept cells, since no repair removes a cell
+                    191
+``nets_rerouted``   at most   the patch's 879 nets and half as many again, for the nets
+                    1,320     on the changed cells taken up for pin access, the nets
+                              of the repair and the neighbours that the router moves
+                              (276 beyond the 4,808 nets given in release 1.1's ECO
+                              route)
+==================  ========  ==========================================================

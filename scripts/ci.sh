@@ -28,6 +28,14 @@ step() {
 # Function: lock, design, bench, mutants, coverage
 # ----------------------------------------------------------------------------
 
+# The ECO's patched RTL and bench run beside the flow steps below
+tim_mode_function() {
+    make tim-mode-src &&
+        signoff run signoff/ohp_tim_mode.toml --only lock,design,bench --out build/signoff-ci/tim_mode
+}
+tim_mode_function > build/ci/tim-mode-function.log 2>&1 &
+tim_mode_job=$!
+
 step function signoff run signoff/ohp.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci/function
 step xcheck bash scripts/xcheck_reset.sh
 
@@ -48,6 +56,18 @@ floorplan_bad() {
     grep '^FAIL  scan banks' build/ci/check_floorplan_bad.rpt
 }
 step floorplan-bad floorplan_bad
+
+# ----------------------------------------------------------------------------
+# ECO: lock, design and bench of the patched copy
+# ----------------------------------------------------------------------------
+
+tim_mode_wait() {
+    wait "$tim_mode_job"
+    local status=$?
+    cat build/ci/tim-mode-function.log
+    return $status
+}
+step tim-mode-function tim_mode_wait
 
 # ----------------------------------------------------------------------------
 # Documents

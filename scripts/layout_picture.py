@@ -12,6 +12,11 @@ import klayout.db as db
 import klayout.lay as lay
 
 source, picture = sys.argv[1], sys.argv[2]
+
+# With a third argument, the instance table of a start database: cells that
+# it lacks are marked, each as a ring large enough to show at this scale
+marked_from = sys.argv[3] if len(sys.argv) > 3 else None
+eco_colour = "#000000"
 rtl = pathlib.Path(__file__).resolve().parent.parent / "rtl"
 
 # ----------------------------------------------------------------------------
@@ -149,6 +154,12 @@ filled = {name: layout.layer(number + 1, 0) for number, name in enumerate(names)
 framed = {name: layout.layer(number + 1, 1) for number, name in enumerate(colours)}
 die_layer = layout.layer(100, 0)
 text_layer = layout.layer(101, 0)
+eco_layer = layout.layer(102, 0)
+
+start_names = None
+if marked_from:
+    with open(marked_from) as handle:
+        start_names = {row["name"] for row in csv.DictReader(handle)}
 
 tally = collections.Counter()
 for index, row in enumerate(cells):
@@ -168,6 +179,10 @@ for index, row in enumerate(cells):
         cell.shapes(framed[group]).insert(box)
     else:
         cell.shapes(filled[group]).insert(box)
+    if start_names is not None and row["name"] not in start_names:
+        tally["eco"] += 1
+        centre = box.center()
+        cell.shapes(eco_layer).insert(db.DBox(centre.x - 1.2, centre.y - 1.2, centre.x + 1.2, centre.y + 1.2))
 
 x0, y0, x1, y1 = (float(die[key]) for key in ("x0", "y0", "x1", "y1"))
 cell.shapes(die_layer).insert(db.DBox(x0, y0, x1, y1))
@@ -177,11 +192,14 @@ labels = [(name, *colours[name]) for name in colours]
 labels.append(("clock", "clock cells", clock_colour))
 if tally["other"]:
     labels.append(("other", "no unit found", other_colour))
+if start_names is not None:
+    labels.append(("eco", "new in the ECO", eco_colour))
 step = (y1 - y0) / 14
 left = x1 + 6
 for position, (name, label, _) in enumerate(labels):
     top_edge = y1 - position * step
-    cell.shapes(filled[name]).insert(db.DBox(left, top_edge - 0.6 * step, left + 0.6 * step, top_edge))
+    legend_layer = eco_layer if name == "eco" else filled[name]
+    cell.shapes(legend_layer).insert(db.DBox(left, top_edge - 0.6 * step, left + 0.6 * step, top_edge))
     cell.shapes(text_layer).insert(db.DText(f"{label} ({tally[name]})", db.DTrans(left + step, top_edge - 0.6 * step)))
 
 view = lay.LayoutView()
@@ -212,6 +230,7 @@ for number, name in enumerate(colours):
     show(f"{number + 1}/1@1", colours[name][1], fill=False, width=3)
 show("100/0@1", "#000000", fill=False, width=1)
 show("101/0@1", "#000000")
+show("102/0@1", eco_colour, fill=False, width=2)
 view.max_hier()
 
 # Text has no extent in the database, so the box leaves room for the labels
