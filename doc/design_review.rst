@@ -240,10 +240,11 @@ below with their fixes.
 |        | [frozen] placement item fails, since its exceptions are  |          |                                                    | sign-off                       |
 |        | exactly the 191 swept cells.                             |          |                                                    |                                |
 +--------+----------------------------------------------------------+----------+----------------------------------------------------+--------------------------------+
-| E5     | No bench case told the committed TIM_MODE from the       | moderate | A case writes a new TIM_MODE and lets an           | ``+test=tti`` and              |
-|        | shadow at an acceptance, so a mutant with the committed  |          | acceptance pass before the commit, and the hresetn | ``+test=reset_fabric`` of the  |
-|        | mode loaded every cycle, or the monitor fed from the     |          | case runs to the next acceptance.                  | patched bench, mutants of the  |
-|        | shadow, would survive.                                   |          |                                                    | ECO                            |
+| E5     | No bench case told the committed TIM_MODE from the       | moderate | Each case is committed in mid-multiframe and       | ``+test=tti`` of the patched   |
+|        | shadow at an acceptance, so a mutant with the committed  |          | checked one frame later against the old dTIM, and  | bench, mutants of the ECO (the |
+|        | mode loaded every cycle, or the monitor fed from the     |          | hresetn falls between a commit and its acceptance, | bank's load caught)            |
+|        | shadow, would survive.                                   |          | so the shadow reads 0 while the core keeps its     |                                |
+|        |                                                          |          | mode to that acceptance.                           |                                |
 +--------+----------------------------------------------------------+----------+----------------------------------------------------+--------------------------------+
 | E6     | Mutants and coverage of the patched RTL were not in CI,  | minor    | CI runs lock, design, bench, mutants and coverage  | CI step tim-mode-function      |
 |        | and the registers run checked CONTROL with a mask of     |          | of the ECO's configuration, and the model and the  |                                |

@@ -209,7 +209,9 @@ frame goes to index MFAS[5:0] of the received MFAS. A TTI is accepted when
 the same 64 bytes arrive in TTI_MATCH consecutive multiframes (1 to 15, and
 0 acts as 1). A frame that is not good, or a gap in the MFAS index, breaks
 the multiframe and restarts the match count. The defect persistence skips a
-frame that is not good.
+frame that is not good. Every multiframe that completes TTI_MATCH
+consecutive identical multiframes is an acceptance, so a steady TTI is
+accepted again at the end of each multiframe.
 
 At each acceptance dTIM takes the result of the detection mode that
 CONTROL.TIM_MODE selects, as ITU-T G.798, clause 6.2.2.1 defines the modes.
@@ -221,7 +223,9 @@ second cycle after the accepted TTI is loaded, with the committed mode of
 that cycle, so a commit that changes the mode takes effect at the next
 acceptance. The bus view of this rule, and of STATUS, IRQ_STATUS, the AIS
 and ``cmp_bdi_out`` across such a commit, is given in the Interface,
-section 6.4. Release 1.1 compared SAPI and DAPI at every acceptance, which
+section 6.4. While no TTI is accepted, dTIM keeps its value whatever the
+mode, and only TIM_ENABLE, which acts at its commit, removes the AIS that
+dTIM raises. Release 1.1 compared SAPI and DAPI at every acceptance, which
 is mode 0.
 
 The defects and their persistence are listed below. Each count is taken from
@@ -1159,8 +1163,11 @@ Run                  Covers
                      LOF, MFAS errors and LOM, realignment with corrections in flight, loss of signal
 ``defects``          BDI, IAE, BIAE and AIS set and cleared at several persistence settings, STATUS
                      and IRQ_STATUS
-``tti``              TTI acceptance for match counts 0, 1, 3 and 15, dTIM with and without
-                     TIM_ENABLE
+``tti``              TTI acceptance for match counts 0 and 3, and dTIM with and without
+                     TIM_ENABLE. The ECO's bench adds match count 1, each TIM_MODE with a SAPI, a
+                     DAPI and a two-sided mismatch and a match, mode commits between acceptances
+                     with STATUS, IRQ_STATUS, AIS and ``cmp_bdi_out`` checked across them, and a
+                     core reset and an hresetn with TIM_MODE nonzero
 ``decoder_limits``   64 corrections a half on distinct words in successive rows with the done at the
                      deadline, corrections on one word at every spacing of fold and interlock
 ``decoder_faults``   every violation of the Interface, section 3.4, and corrections sent before
@@ -1169,7 +1176,8 @@ Run                  Covers
                      sideband, regenerated FAS, MFAS, TTI and BIP-8
 ``registers``        every register's reset value and access, unmapped addresses, hsize, W1C against
                      a new event, irq, a read behind a write, address phases held by a second
-                     slave's wait states, IDLE and BUSY with hsel high
+                     slave's wait states, IDLE and BUSY with hsel high, and in the ECO's bench the
+                     six bits of CONTROL
 ``reset_core``       core_rst_n alone in mid-traffic after odd and even counts of commits and
                      snapshots and in each cycle of both handshakes, the automatic commit with
                      shadow writes waiting

@@ -31,7 +31,7 @@ step() {
 # The ECO's patched RTL and bench run beside the flow steps below
 tim_mode_function() {
     make tim-mode-src &&
-        signoff run signoff/ohp_tim_mode.toml --only lock,design,bench --out build/signoff-ci/tim_mode
+        signoff run signoff/ohp_tim_mode.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci/tim_mode
 }
 tim_mode_function > build/ci/tim-mode-function.log 2>&1 &
 tim_mode_job=$!
@@ -58,7 +58,7 @@ floorplan_bad() {
 step floorplan-bad floorplan_bad
 
 # ----------------------------------------------------------------------------
-# ECO: lock, design and bench of the patched copy
+# ECO: lock, design, bench, mutants and coverage of the patched copy
 # ----------------------------------------------------------------------------
 
 tim_mode_wait() {
