@@ -29,3 +29,5 @@ candidate-01,202d516,make signoff from a clean clone (first release 1.1 candidat
 cts-05,0de6c95 (trials; see record),clock trees on candidate-01 placement (three trials),71.3 (trial A),0,+5.0 FF (estimate),,,,,,,TTI accept and capture banks clocked after the snapshot bank by chains behind their gates; tree-stage hold buffers 1719 to 1034 (trial A) and 1236 (trial C; first repair only); at global route 1931 to 1096 (trial A); offsets moved after the macros hang (0de6c95)
 candidate-02,92af101,make signoff from a clean clone (release 1.1; supply fix 7ee766a),60.1,0,+6.9 FF func/shift/capture,0,0,33021,,6496.5,61.3,SIGNOFF PASS 28 passed; own checks and read-back pass; IR 1.55% VDD; hold buffers 3027 3.40%; 4 h 21 min beside candidate-03; --release PASS 30 groups and record 16 of 16
 candidate-03,0de6c95,make signoff from a clean clone with the TTI bank offsets (stopped in ECO round 2),73.3 (round-2 repair session),0,+7.3 FF (round-2 repair session),,,,,,,hold buffers 1238 at the tree stage / 1292 at global route / 2355 (2.66%) after ECO round 1 against 1722/1931/3027; functional class 257; own offset check on 7_1_route fails tti_accept by 15.6 ps (limit 15); round 2 repaired one slew net; stopped 21 min into its route; no sign-off
+tim-mode-01,9d1a2f7 (first version; see record),TIM_MODE ECO on candidate-02's 7_eco: patch and placement; stopped in the patch's route,,,,,,,,,,196 cells added 191 swept 0 moved; 878 nets; design review E1 (input ports' own nets reused) and E2 (base rounds at 8 ps would reroute about 3500 nets); no timing or sign-off
+tim-mode-02,9d1a2f7 + port-net fix (see record),TIM_MODE ECO: patch and repair at 8 ps before the route; stopped,,,,,,,,,,879 nets; placement estimate of the 419 reused nets read -8.3 ps hold at FF on the snapshot copy and 50 hold buffers went in; reused nets keep their extraction and the margin is 6 ps from run tim-mode-03

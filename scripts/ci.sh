@@ -33,7 +33,7 @@ tim_mode_function() {
     make tim-mode-src &&
         signoff run signoff/ohp_tim_mode.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci/tim_mode
 }
-tim_mode_function > build/ci/tim-mode-function.log 2>&1 &
+tim_mode_function > build/ci/tim-mode-background.log 2>&1 &
 tim_mode_job=$!
 
 step function signoff run signoff/ohp.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci/function
@@ -64,7 +64,7 @@ step floorplan-bad floorplan_bad
 tim_mode_wait() {
     wait "$tim_mode_job"
     local status=$?
-    cat build/ci/tim-mode-function.log
+    cat build/ci/tim-mode-background.log
     return $status
 }
 step tim-mode-function tim_mode_wait
