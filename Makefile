@@ -172,7 +172,7 @@ $(TIM_SRC): eco/tim_mode.patch $(RTL_FILES) $(TB_FILES)
 
 # The stage synthesizes the patched RTL, patches release 1.1's final
 # database and runs the base's ECO rounds on it (Specification, section 17)
-TIM_FILES := flow/tim_mode.sh flow/tim_mode.tcl flow/eco_patch.py eco/tim_mode.json flow/synth.tcl
+TIM_FILES := flow/tim_mode.sh flow/tim_mode.tcl flow/eco_neighbours.py flow/eco_patch.py eco/tim_mode.json flow/synth.tcl
 
 tim-mode: $(TIM)/7_eco.odb
 

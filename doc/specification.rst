@@ -1335,10 +1335,12 @@ and writes ``build/tim_mode/7_eco.*``.
    not constant), with the registers, ports and macro outputs as inputs.
    A register whose next state differs, or that is new, gets the cone of
    the resynthesized netlist, cut at every net whose function the routed
-   netlist already has. Of several such nets, one that logic drives is
-   taken, then a buffer output that logic reads, and an input port's own
-   net never, since it reaches only the port's input and hold buffers. The
-   gates left without loads are swept. A second simulation on other
+   netlist already has. A net is reused only where both its values occur
+   on at least 64 patterns, since two nearly constant functions can share
+   a signature. Of several such nets, one that logic drives is taken, then
+   a buffer output that logic reads, and an input port's own net never,
+   since it reaches only the port's input and hold buffers. The gates left
+   without loads are swept. A second simulation on other
    patterns compares every register and output of the patched netlist
    with the resynthesized one, and a difference stops the stage.
    Equivalence is proved by sign-off.
@@ -1347,10 +1349,16 @@ and writes ``build/tim_mode/7_eco.*``.
    is stitched into that flop's chain just after it.
 4. ``flow/tim_mode.tcl`` places the new cells at the centre of their pins
    and legalizes them with every start cell locked, after a global route
-   that gives every net its guide.
-5. ``flow/eco_repair.tcl`` repairs the three modes, one a session, with
-   the patch's nets estimated from their global route and every other net
-   extracted, at release 1.1's first-round hold margin of 8 ps.
+   that gives every net its guide. It then repairs slew and fanout with
+   every start cell and every unchanged net dont_touch, so that a reused
+   net that reaches a new load far from its driver is buffered and no start
+   cell is sized (a sized cell is moved by the legalization). The flags are
+   cleared before the next step.
+5. ``flow/eco_repair.tcl`` repairs the three modes, one a session, at the
+   6 ps that release 1.1's last round held. The new and rewired nets are
+   estimated from their placement, and every other net keeps its
+   extraction, also the routed nets that only gained a load, whose
+   placement estimate is a fraction of their extraction.
 6. ``flow/eco_route.tcl`` routes the changed nets incrementally, with the
    nets whose wiring meets a pin of the changed cells away from its access
    points (``flow/eco_neighbours.py``), and then fills, extracts and
@@ -1366,11 +1374,10 @@ The base's scripts in steps 5 to 7 run unchanged in a work folder whose
 file are the patched ones. The views, own checks and read-back of the ECO
 run there too.
 
-The new flops lengthen two chains. Chain 0 takes the two committed bits
-after ``cfg_tti_expected[147]`` and grows from 1,105 to 1,107 flops, and
-chain 7 takes the two shadow bits after ``cfg_bus[2]`` and ``cfg_bus[102]``
-and grows from 968 to 970. Each chain gains two inversions, so its parity
-is unchanged, and it crosses no new bank boundary.
+The new flops lengthen two chains by two flops each, one on core_clk and
+one on hclk. Each chain gains two inversions, so its parity is unchanged,
+and it crosses no new bank boundary. The chains and lengths of the ECO's
+layout are given in the Integration notes.
 
 17.3 Targets
 ------------
@@ -1383,29 +1390,29 @@ Figure of the patch (``tim_mode_patch.rpt``)  Count
 ============================================  =======
 registers added                               4
 registers whose next state changed            3
-cells added (192 gates, 4 scan flops)         196
+cells added (194 gates, 4 scan flops)         198
 cells swept                                   191
-routed nets reused as cone inputs             419
-connections of start cells changed            6
-nets changed (new, rewired or removed)        879
+routed nets reused as cone inputs             423
+connections of start cells changed            5
+nets changed (new, rewired or removed)        883
 ============================================  =======
 
-The patch adds seven scan links, four into a new flop and three out of
-one, each between two flops less than 2 um apart, so each may need hold
-buffers in the shift mode. The targets below are goals of the ECO's
+The patch adds six scan links, into and out of each pair of new flops,
+each between two flops less than 2 um apart, so each may need hold buffers
+in the shift mode. The targets below are goals of the ECO's
 sign-off configuration.
 
 ==================  ========  ==========================================================
 Figure              Target    Derivation
 ==================  ========  ==========================================================
 ``cells_moved``     0         every start cell is locked while the new cells are placed
-``cells_added``     at most   the patch's 196 cells, two hold buffers on each of the
-                    220       seven new scan links, and ten buffers for the repair of
-                              the 419 reused nets, each of which gains loads
+``cells_added``     at most   the patch's 198 cells, two hold buffers on each of the
+                    220       six new scan links, and ten buffers for the repair of
+                              the 423 reused nets, each of which gains loads
 ``cells_removed``   at most   the 191 swept cells, since no repair removes a cell
                     191
-``nets_rerouted``   at most   the patch's 879 nets and half as many again, for the nets
-                    1,320     on the changed cells taken up for pin access, the nets
+``nets_rerouted``   at most   the patch's 883 nets and half as many again, for the nets
+                    1,330     on the changed cells taken up for pin access, the nets
                               of the repair and the neighbours that the router moves
                               (276 beyond the 4,808 nets given in release 1.1's ECO
                               route)

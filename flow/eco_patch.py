@@ -20,6 +20,12 @@ SPARSE = (2, 4, 8, 12)
 WIDTH = BLOCK * (1 + 2 * len(SPARSE))
 MASK = (1 << WIDTH) - 1
 
+# A net is reused only where both values occur on this many patterns. A
+# near-constant cone of the change (1 on all but 4 of the patterns, in the
+# read multiplexer of hrdata[4]) otherwise matched a different near-constant
+# net, and equivalence failed.
+SUPPORT = 64
+
 # ----------------------------------------------------------------------------
 # Liberty: pin directions and functions
 # ----------------------------------------------------------------------------
@@ -566,7 +572,7 @@ def main():
         driver = synth.driver.get(net)
         if driver is not None and driver[0] != "port" and driver[0] in flop_names:
             result = None
-        elif signature in existing:
+        elif signature in existing and min(bin(signature).count("1"), WIDTH - bin(signature).count("1")) >= SUPPORT:
             result = existing[signature][1]
             reused.add(result)
         else:

@@ -46,7 +46,7 @@ session "$logs/2_patch.log" python3 flow/eco_patch.py \
     --hold scan_en=0 scan_mode=0 --inserted 'scan_out*' \
     --scan-master SDFHx1_ASAP7_75t_L --prefix tim_mode \
     --tcl "$eco/tim_mode_patch.tcl" --report "$eco/reports/tim_mode_patch.rpt"
-grep -E '^(registers|cells|layout|connections)' "$eco/reports/tim_mode_patch.rpt"
+grep -E '^(registers|cells|layout|connections|nets)' "$eco/reports/tim_mode_patch.rpt"
 
 # ----------------------------------------------------------------------------
 # Place, route and repair with the base's scripts
@@ -69,22 +69,29 @@ ln -sfn "$root/build/signoff/ohp_tim_mode" "$work/build/signoff/ohp"
 stage=$root/$work/build/ohp
 
 session "$logs/3_place.log" bash -c "cd $work && TIM_IN=$root/$base/7_eco.odb TIM_PATCH=$root/$eco/tim_mode_patch.tcl \
-    TIM_OUT=$stage/tim_mode_placed.odb TIM_NETS=$stage/tim_mode_placed.nets $openroad flow/tim_mode.tcl"
+    TIM_OUT=$stage/tim_mode_placed.odb TIM_NETS=$stage/tim_mode_placed.nets \
+    TIM_NETS_REWIRED=$stage/tim_mode_placed.rewired $openroad flow/tim_mode.tcl"
 grep '^TIM_MODE: ' "$logs/3_place.log"
 
 # Repair of the patch's paths before its route, one mode a session as in
-# flow/eco.sh, with the patch's nets estimated and the rest extracted
+# flow/eco.sh, at the 6 ps that release 1.1's last round held. New and
+# rewired nets are estimated from their placement, as in the base's later
+# rounds: on this database, routed by an ECO, repair_design stopped on a net
+# whose global route reached one of its five pins (RSZ-0074). Every other
+# net keeps its extraction.
 input=$stage/tim_mode_placed.odb
-nets=$stage/tim_mode_placed.nets
+nets=$stage/tim_mode_placed.rewired
 for mode in func shift capture; do
     python3 flow/spef_drop.py "$base/7_eco.spef" "$nets" "$stage/tim_mode_$mode.spef" > /dev/null
-    session "$logs/4_repair_$mode.log" bash -c "cd $work && ECO_MODE=$mode ECO_HOLD_MARGIN=8 ECO_ESTIMATE=global_routing \
+    session "$logs/4_repair_$mode.log" bash -c "cd $work && ECO_MODE=$mode ECO_HOLD_MARGIN=6 ECO_ESTIMATE=placement \
         ECO_IN=$input ECO_SPEF=$stage/tim_mode_$mode.spef ECO_NETS_IN=$nets \
         ECO_OUT=$stage/tim_mode_$mode.odb ECO_NETS_OUT=$stage/tim_mode_$mode.nets $openroad flow/eco_repair.tcl"
     grep '^ECO: .*cells new' "$logs/4_repair_$mode.log"
     input=$stage/tim_mode_$mode.odb
     nets=$stage/tim_mode_$mode.nets
 done
+sort -u "$nets" "$stage/tim_mode_placed.nets" > "$stage/tim_mode_route.nets"
+nets=$stage/tim_mode_route.nets
 
 # Of the nets whose wiring meets a pin away from its access points, only
 # those on the cells of the changed nets are taken up, so that the route

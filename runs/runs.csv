@@ -31,3 +31,6 @@ candidate-02,92af101,make signoff from a clean clone (release 1.1; supply fix 7e
 candidate-03,0de6c95,make signoff from a clean clone with the TTI bank offsets (stopped in ECO round 2),73.3 (round-2 repair session),0,+7.3 FF (round-2 repair session),,,,,,,hold buffers 1238 at the tree stage / 1292 at global route / 2355 (2.66%) after ECO round 1 against 1722/1931/3027; functional class 257; own offset check on 7_1_route fails tti_accept by 15.6 ps (limit 15); round 2 repaired one slew net; stopped 21 min into its route; no sign-off
 tim-mode-01,9d1a2f7 (first version; see record),TIM_MODE ECO on candidate-02's 7_eco: patch and placement; stopped in the patch's route,,,,,,,,,,196 cells added 191 swept 0 moved; 878 nets; design review E1 (input ports' own nets reused) and E2 (base rounds at 8 ps would reroute about 3500 nets); no timing or sign-off
 tim-mode-02,9d1a2f7 + port-net fix (see record),TIM_MODE ECO: patch and repair at 8 ps before the route; stopped,,,,,,,,,,879 nets; placement estimate of the 419 reused nets read -8.3 ps hold at FF on the snapshot copy and 50 hold buffers went in; reused nets keep their extraction and the margin is 6 ps from run tim-mode-03
+tim-mode-03,9d1a2f7 + fixes of tim-mode-02 (see record),TIM_MODE ECO: repair at 6 ps with reused nets extracted; sign-off logic checks on the repaired database; stopped in route,,,+6.0 FF (repair session),,,,,,,2 hold buffers; equiv and rtl fail on hrdata[4] (a near-constant net matched a different one); frozen fails on one AND4x1 sized and moved by repair_design; reuse needs 64 patterns of each value and start cells stay dont_touch from run tim-mode-04
+tim-mode-04,9d1a2f7 + fixes of tim-mode-03 (see record),TIM_MODE ECO: every start cell dont_touch through the repair; stopped in the first repair session,,,,,,,,,,RSZ-3009: the hold repair inserts no buffer beside a dont_touch cell
+tim-mode-05,as tim-mode-04 with only the drivers of changed nets dont_touch,TIM_MODE ECO: stopped in the first repair session,,,,,,,,,,RSZ-3009 again on the accept bank flop driving the hold path; from tim-mode-06 the flags serve only a slew repair in the placement step and are cleared before the repair sessions

@@ -83,4 +83,4 @@ max    = 191
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 1320
+max    = 1330

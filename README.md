@@ -7,6 +7,8 @@ decoder, applies the decoder's corrections in its own row buffer, monitors the
 SM overhead before and after correction, and sends a regenerated frame to the
 RS encoder. It is one flat ASAP7 block, `ohp`, clocked at 1.125 GHz, with ten
 SRAM macros and an AHB-Lite register file on a 250 MHz fabric clock.
+Release 1.2 adds a TIM detection mode (CONTROL[5:4]) to release 1.1 as an
+ECO on its routed database.
 
 ![Placed layout of ohp, coloured by unit](doc/images/ohp_place.png)
 
@@ -48,11 +50,11 @@ holds candidate-02's figures. The RTL is frozen at commit 888b17f
 (specification, section 16).
 
 Commit 0de6c95 added the TTI bank offsets to the skew schedule (run
-cts-05); their run, candidate-03, realized the accept bank's offset 15.6 ps
+cts-05). Their run, candidate-03, realized the accept bank's offset 15.6 ps
 off at its worst pin against 15 ps on the routed tree of its first ECO
-round, and the two rows are left out again, so
-the skew schedule is release 1.1's. The tree script keeps the stage that
-realizes a group of whole clock-gate banks.
+round, and the two rows were left out again. Commit 4ee9fb2 returns the
+tree script to release 1.1's, so that the RTL, scripts, constraints and
+skew schedule that build the base database are those of 92af101.
 
 ![Routed layout, M4 to M7](doc/images/ohp_route.png)
 
@@ -171,14 +173,19 @@ HOME it took about 23 minutes, all seven passing.
 | `make eco` | rounds of repair in the `func`, `shift` and `capture` modes, each followed by an incremental route of the nets it changed, fill and extraction, until a round changes nothing: `7_eco.odb`, the hand-off layout (`ECO_ROUTE=full` routes every signal net again instead) |
 | `make views` | hand-off views from `7_eco`: LEF, Liberty at SS, TT and FF, netlist, SPEF, an SDC for each mode and corner with every port delay as a number, the realized skew schedule, clock figures and a manifest (`VIEWS_RUN` names the run) |
 | `make views-readback` | the hand-off SDC read back in plain OpenSTA and compared with the last sign-off run |
-| `make signoff` | the views, the whole `signoff` run, the views read-back, `make own-checks` and `make own-checks-bad`; `SIGNOFF_ARGS=--record` also renews `runs/signoff.csv` |
+| `make signoff` | the base's sign-off (`make signoff-base`: the views, the whole `signoff` run, the views read-back, `make own-checks` and `make own-checks-bad`) beside the ECO stage and its sign-off (`make signoff-tim-mode`); `SIGNOFF_ARGS=--record` also renews `runs/signoff.csv` |
 | `make own-checks` | clock tree, cells, scan shift and four-state reset checks on `7_eco` |
 | `make own-checks-bad` | the same checks on their bad inputs, each of which must fail |
 | `make picture`, `make picture-route` | placement coloured by unit (`PICTURE_DB`, `3_place.odb` unless set), and M4 to M7 of the hand-off GDS |
+| `make tim-mode-src` | release 1.1's `rtl/` and `tb/` copied to `build/tim_mode/src` with `eco/tim_mode.patch` applied |
+| `make tim-mode` | the TIM_MODE ECO on `build/ohp/7_eco.odb`: resynthesis, patch, placement of the new cells, repair, incremental route and the base's ECO rounds: `build/tim_mode/7_eco.odb` (specification, section 17) |
+| `make signoff-tim-mode` | the ECO's views, `signoff run signoff/ohp_tim_mode.toml`, its read-back and own checks, run in the ECO's work folder |
+| `make picture-tim-mode` | the ECO's layout coloured by unit, with the cells that release 1.1's lacks marked |
 | `make ci` | the landing checks |
 
 Every stage writes its database and log under `build/ohp`, and a later stage
-starts from the database of the one before. `build/` is a working folder and
+starts from the database of the one before. The ECO writes under
+`build/tim_mode`. `build/` is a working folder and
 is never committed. Every result can be rebuilt from the committed files.
 
 ## Contents
@@ -187,6 +194,7 @@ is never committed. Every result can be rebuilt from the committed files.
 |---|---|
 | `rtl/` | SystemVerilog, one module a file |
 | `tb/` | reference model, testbench, four-state bench, own SRAM models |
+| `eco/` | the TIM_MODE patch of `rtl/` and `tb/`, and the design file of the patched copy |
 | `constraints/` | SDC for the `func`, `shift` and `capture` modes |
 | `flow/` | Yosys and OpenROAD scripts, one a stage, and the skew schedule |
 | `scripts/` | the project's own checks |
