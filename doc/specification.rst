@@ -1336,14 +1336,20 @@ and writes ``build/tim_mode/7_eco.*``.
    A register whose next state differs, or that is new, gets the cone of
    the resynthesized netlist, cut at every net whose function the routed
    netlist already has. A net is reused only where both its values occur
-   on at least 64 patterns, since two nearly constant functions can share
-   a signature. Of several such nets, one that logic drives is taken, then
-   a buffer output that logic reads, and an input port's own net never,
-   since it reaches only the port's input and hold buffers. The gates left
-   without loads are swept. A second simulation on other
-   patterns compares every register and output of the patched netlist
-   with the resynthesized one, and a difference stops the stage.
-   Equivalence is proved by sign-off.
+   on at least 64 patterns, and only where no net of another source shares
+   its signature: two functions that the patterns do not tell apart, such
+   as the TTI words' gate enables (the fabric reset or a rare write
+   decode), share one. Of several nets of one source, one that logic
+   drives is taken, then a buffer output that logic reads, and an input
+   port's own net never, since it reaches only the port's input and hold
+   buffers. The gates left without loads are swept. A second simulation on
+   other patterns compares every register and output of the patched
+   netlist with the resynthesized one. Then the next state of every new and
+   changed register is proved against the resynthesized netlist's, as a
+   miter of the two cones over shared leaves, by Yosys's SAT solver. A
+   counterexample is added to the patterns and the patch is made again, up
+   to 40 times, and the stage stops without a proof. Sign-off proves the
+   whole layout's equivalence again.
 3. A new flop is a scan flop on the leaf clock net of the nearest flop of
    its bank (the same clock gate, or the ungated tree of its clock), and
    is stitched into that flop's chain just after it.
@@ -1390,9 +1396,9 @@ Figure of the patch (``tim_mode_patch.rpt``)  Count
 ============================================  =======
 registers added                               4
 registers whose next state changed            3
-cells added (194 gates, 4 scan flops)         198
+cells added (196 gates, 4 scan flops)         200
 cells swept                                   191
-routed nets reused as cone inputs             423
+routed nets reused as cone inputs             421
 connections of start cells changed            5
 nets changed (new, rewired or removed)        883
 ============================================  =======
@@ -1406,9 +1412,9 @@ sign-off configuration.
 Figure              Target    Derivation
 ==================  ========  ==========================================================
 ``cells_moved``     0         every start cell is locked while the new cells are placed
-``cells_added``     at most   the patch's 198 cells, two hold buffers on each of the
+``cells_added``     at most   the patch's 200 cells, two hold buffers on each of the
                     220       six new scan links, and ten buffers for the repair of
-                              the 423 reused nets, each of which gains loads
+                              the 421 reused nets, each of which gains loads
 ``cells_removed``   at most   the 191 swept cells, since no repair removes a cell
                     191
 ``nets_rerouted``   at most   the patch's 883 nets and half as many again, for the nets

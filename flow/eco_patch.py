@@ -4,11 +4,14 @@
 # ============================================================================
 
 import argparse
+import copy
 import fnmatch
+import functools
 import gzip
 import hashlib
 import math
 import random
+import subprocess
 import re
 import sys
 from collections import defaultdict
@@ -88,8 +91,9 @@ def read_liberty(paths):
     return cells
 
 
-# Liberty function to a Python expression over pin signatures
-def compile_function(text, inputs):
+# Liberty function to a Python expression over pin signatures, or with
+# verilog set to Verilog over the wire names given for the pins
+def compile_function(text, inputs, verilog=None):
     tokens = re.findall(r"[A-Za-z_]\w*|[()!'*&+|^]|[01]", text)
     position = 0
 
@@ -134,6 +138,8 @@ def compile_function(text, inputs):
             value = "0"
         elif token == "1":
             value = "MASK"
+        elif verilog is not None:
+            value = verilog[inputs.index(token)]
         else:
             value = f"p[{inputs.index(token)}]"
         while peek() == "'":
@@ -142,6 +148,8 @@ def compile_function(text, inputs):
         return value
 
     expression = parse_or()
+    if verilog is not None:
+        return expression.replace(" & MASK", "").replace("MASK", "1'b1").replace("(0)", "(1'b0)")
     return eval(f"lambda p: {expression}", {"MASK": MASK})
 
 
@@ -324,10 +332,18 @@ class Graph:
         return cell.kind
 
 
+# Counterexamples of the proof below, each a pattern of its own in the low
+# bits of the first block, as leaf key and value
+FORCED = []
+
+
 def leaf_value(key, salt=""):
     seed = int.from_bytes(hashlib.sha256((salt + key).encode()).digest()[:8], "little")
     generator = random.Random(seed)
     value = generator.getrandbits(BLOCK)
+    for index, pattern in enumerate(FORCED):
+        if key in pattern:
+            value = (value & ~(1 << index)) | (pattern[key] << index)
     shift = BLOCK
     block_mask = (1 << BLOCK) - 1
     for count in SPARSE:
@@ -426,12 +442,110 @@ def read_def_locations(path):
 # ----------------------------------------------------------------------------
 
 
+# ----------------------------------------------------------------------------
+# Proof of the patch's registers
+# ----------------------------------------------------------------------------
+
+
+class Retry(Exception):
+    pass
+
+
+# Each changed or new register's next state in the patched netlist against
+# the resynthesized one, as a miter of the two cones over shared leaves,
+# proved by Yosys's SAT solver. A counterexample becomes a forced pattern
+# and the patch is made again, so that a net matched on the patterns alone
+# and not in function is no longer reused.
+def prove(targets, synth, patched, held, work):
+    leaves = {}
+    lines = []
+    names = {}
+
+    def wire(graph, prefix, net):
+        key = (prefix, net)
+        if key in names:
+            return names[key]
+        if net in ("1'b0", "1'h0"):
+            return "1'b0"
+        if net in ("1'b1", "1'h1"):
+            return "1'b1"
+        driver = graph.driver.get(net)
+        if driver is None:
+            leaf = "undriven:" + net
+        elif driver[0] == "port":
+            base = re.sub(r"\[\d+\]$", "", driver[1])
+            if base in held:
+                return "1'b1" if held[base] else "1'b0"
+            leaf = "port:" + driver[1]
+        elif graph.kind(driver[0]) in ("logic", "tie"):
+            leaf = None
+        else:
+            leaf = f"{graph.kind(driver[0])}:{driver[0]}:{driver[1]}"
+        if leaf is not None:
+            if leaf not in leaves:
+                leaves[leaf] = f"leaf_{len(leaves)}"
+            names[key] = leaves[leaf]
+            return names[key]
+        name = f"{prefix}_{len(names)}"
+        names[key] = name
+        instance, pin = driver
+        master, pins = graph.netlist.instances[instance]
+        cell = graph.cells[master]
+        operands = [wire(graph, prefix, pins[p]) if p in pins else "1'b0" for p in cell.inputs]
+        lines.append(f"  assign {name} = {compile_function(cell.outputs[pin], cell.inputs, operands)};")
+        return name
+
+    sys.setrecursionlimit(100000)
+    outputs = []
+    for name, synth_net, patched_net in targets:
+        outputs.append(f"{wire(synth, 's', synth_net)} ^ {wire(patched, 'p', patched_net)}")
+    wires = sorted(set(names.values()) - set(leaves.values()) - {"1'b0", "1'b1"})
+    with open(f"{work}/miter.v", "w") as handle:
+        handle.write("module miter(\n")
+        for leaf in leaves.values():
+            handle.write(f"  input {leaf},\n")
+        handle.write(f"  output [{len(outputs) - 1}:0] differ);\n")
+        for name in wires:
+            handle.write(f"  wire {name};\n")
+        handle.write("\n".join(lines) + "\n")
+        for index, expression in enumerate(outputs):
+            handle.write(f"  assign differ[{index}] = {expression};\n")
+        handle.write("endmodule\n")
+    log = f"{work}/miter.log"
+    result = subprocess.run(["yosys", "-l", log, "-p",
+                             f"read_verilog {work}/miter.v; sat -prove differ 0 -show-inputs"],
+                            capture_output=True, text=True)
+    text = open(log).read()
+    if result.returncode != 0 or "SAT proof finished" not in text:
+        raise SystemExit(f"eco_patch: the proof did not run, see {log}")
+    if "SUCCESS!" in text:
+        return None
+    by_name = {value: key for key, value in leaves.items()}
+    with open(f"{work}/miter_leaves.txt", "w") as handle:
+        for key, value in leaves.items():
+            handle.write(f"{value} {key}\n")
+    pattern = {}
+    for line in text.splitlines():
+        match = re.match(r"^\s*\\(leaf_\d+)\s+(\d+)\s", line)
+        if match:
+            pattern[by_name[match.group(1)]] = int(match.group(2)) & 1
+    if not pattern:
+        raise SystemExit(f"eco_patch: the proof failed without a counterexample, see {log}")
+    return pattern
+
+
 # Escaped Verilog names keep their backslash here; odb spells them with
 # their brackets escaped
 def tcl_name(name):
     if name.startswith("\\"):
         name = name[1:].replace("[", "\\[").replace("]", "\\]")
     return "{" + name + "}"
+
+
+# Files read once over the attempts of the proof loop
+@functools.lru_cache(maxsize=None)
+def read_cached(reader, source):
+    return reader(list(source) if isinstance(source, tuple) else source)
 
 
 def main():
@@ -446,16 +560,17 @@ def main():
     parser.add_argument("--prefix", required=True, help="name prefix of new cells and nets")
     parser.add_argument("--tcl", required=True, help="odb script of the patch")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--work", required=True, help="folder for the proof's files")
     arguments = parser.parse_args()
 
-    cells = read_liberty(arguments.liberty)
+    cells = read_cached(read_liberty, tuple(arguments.liberty))
     held = {}
     for item in arguments.hold:
         port, level = item.split("=")
         held[port] = int(level)
 
-    layout = Graph(read_verilog(arguments.layout), cells)
-    synth = Graph(read_verilog(arguments.synth), cells)
+    layout = Graph(copy.deepcopy(read_cached(read_verilog, arguments.layout)), cells)
+    synth = Graph(copy.deepcopy(read_cached(read_verilog, arguments.synth)), cells)
     layout_value = simulate(layout, held)
     synth_value = simulate(synth, held)
     def_locations, units = read_def_locations(arguments.layout_def)
@@ -535,14 +650,35 @@ def main():
                 return 1
         return 2
 
+    # The source of a net: the net ahead of its buffers
+    def source(net):
+        seen = set()
+        while net not in seen:
+            seen.add(net)
+            driver = layout.driver.get(net)
+            if driver is None or driver[0] == "port":
+                return net
+            master, pins = layout.netlist.instances[driver[0]]
+            if not master.startswith(("BUF", "HB")) or "A" not in pins:
+                return net
+            net = pins["A"]
+        return net
+
+    # A signature that nets of two sources share is ambiguous: the
+    # patterns did not tell the two functions apart (in run tim-mode-06
+    # the 32 TTI word gate enables, ~hresetn or a rare write decode), so
+    # neither net is reused for it
     existing = {}
+    sources = defaultdict(set)
     for net, driver in layout.driver.items():
         if driver[0] != "port" and layout.kind(driver[0]) not in ("logic", "sequential", "tie", "macro"):
             continue
         signature = layout_value(net)
+        sources[signature].add(source(net))
         key = (rank(net, driver), net)
         if signature not in existing or key < existing[signature][0]:
             existing[signature] = (key, net)
+    ambiguous = {signature for signature, nets in sources.items() if len(nets) > 1}
 
     # ------------------------------------------------------------------
     # Cones from the changed RTL, cut at nets the layout has
@@ -572,7 +708,8 @@ def main():
         driver = synth.driver.get(net)
         if driver is not None and driver[0] != "port" and driver[0] in flop_names:
             result = None
-        elif signature in existing and min(bin(signature).count("1"), WIDTH - bin(signature).count("1")) >= SUPPORT:
+        elif (signature in existing and signature not in ambiguous
+              and min(bin(signature).count("1"), WIDTH - bin(signature).count("1")) >= SUPPORT):
             result = existing[signature][1]
             reused.add(result)
         else:
@@ -796,6 +933,15 @@ def main():
         raise SystemExit(f"eco_patch: {len(differ)} registers or outputs differ after the patch: {differ[:5]}")
     report.append(f"check: every register and output of the changed RTL equal on {WIDTH} new patterns")
 
+    proof_targets = []
+    for name in added_flops + changed_flops:
+        proof_targets.append((name, synth.netlist.instances[name][1]["D"], patched.instances[name][1]["D"]))
+    counterexample = prove(proof_targets, synth, graph, held, arguments.work)
+    if counterexample is not None:
+        raise Retry(counterexample)
+    report.append(f"proof: the next state of the {len(proof_targets)} registers of the change equal to the"
+                  f" resynthesized netlist's, after {len(FORCED)} counterexamples as patterns")
+
     # ------------------------------------------------------------------
     # Script and report
     # ------------------------------------------------------------------
@@ -856,4 +1002,12 @@ def main():
 
 
 if __name__ == "__main__":
-    main()
+    for attempt in range(40):
+        try:
+            main()
+            break
+        except Retry as retry:
+            FORCED.append(retry.args[0])
+            print(f"eco_patch: counterexample {len(FORCED)} taken as a pattern, patch made again")
+    else:
+        raise SystemExit("eco_patch: no proof after 40 counterexamples")

@@ -45,8 +45,8 @@ session "$logs/2_patch.log" python3 flow/eco_patch.py \
     --liberty $(ls "$synth"/build/ohp/lib/*.lib) \
     --hold scan_en=0 scan_mode=0 --inserted 'scan_out*' \
     --scan-master SDFHx1_ASAP7_75t_L --prefix tim_mode \
-    --tcl "$eco/tim_mode_patch.tcl" --report "$eco/reports/tim_mode_patch.rpt"
-grep -E '^(registers|cells|layout|connections|nets)' "$eco/reports/tim_mode_patch.rpt"
+    --tcl "$eco/tim_mode_patch.tcl" --report "$eco/reports/tim_mode_patch.rpt" --work "$eco/reports"
+grep -E '^(registers|cells|layout|connections|nets|proof)' "$eco/reports/tim_mode_patch.rpt"
 
 # ----------------------------------------------------------------------------
 # Place, route and repair with the base's scripts

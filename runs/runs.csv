@@ -34,3 +34,4 @@ tim-mode-02,9d1a2f7 + port-net fix (see record),TIM_MODE ECO: patch and repair a
 tim-mode-03,9d1a2f7 + fixes of tim-mode-02 (see record),TIM_MODE ECO: repair at 6 ps with reused nets extracted; sign-off logic checks on the repaired database; stopped in route,,,+6.0 FF (repair session),,,,,,,2 hold buffers; equiv and rtl fail on hrdata[4] (a near-constant net matched a different one); frozen fails on one AND4x1 sized and moved by repair_design; reuse needs 64 patterns of each value and start cells stay dont_touch from run tim-mode-04
 tim-mode-04,9d1a2f7 + fixes of tim-mode-03 (see record),TIM_MODE ECO: every start cell dont_touch through the repair; stopped in the first repair session,,,,,,,,,,RSZ-3009: the hold repair inserts no buffer beside a dont_touch cell
 tim-mode-05,as tim-mode-04 with only the drivers of changed nets dont_touch,TIM_MODE ECO: stopped in the first repair session,,,,,,,,,,RSZ-3009 again on the accept bank flop driving the hold path; from tim-mode-06 the flags serve only a slew repair in the placement step and are cleared before the repair sessions
+tim-mode-06,2849fdc,TIM_MODE ECO: slew repair of the changed nets in the placement step; logic checks on the repaired database; stopped in route,,,+6.0 FF (repair session),,,,,,,frozen passes (0 moved); equiv and rtl fail on hrdata[4]: a TTI word gate enable shared the signature of a cone net; ambiguous signatures not reused and the registers proved by SAT from run tim-mode-07
