@@ -1369,11 +1369,17 @@ and writes ``build/tim_mode/7_eco.*``.
    nets whose wiring meets a pin of the changed cells away from its access
    points (``flow/eco_neighbours.py``), and then fills, extracts and
    streams the GDS.
-7. ``flow/eco.sh`` runs release 1.1's timing and hold rounds on the result
-   with a hold margin of 6 ps from the first round. The start database is
-   release 1.1's converged result, whose last round held 6 ps, so the
-   rounds repair the patch's paths and leave release 1.1's endpoints
-   between 6 and 8 ps as they were signed off.
+7. Release 1.1's timing and hold rounds run on the result, each a repair
+   session a mode (``flow/eco_repair.tcl``) and a route of its changes as
+   in step 6, until a round changes nothing. They hold 6 ps from the first
+   round and estimate changed nets from their placement, as release 1.1's
+   later rounds do. ``flow/eco.sh`` itself cannot run here, since its
+   first round estimates from the global route, and on this database
+   repair_design stopped on a net whose global route reached one of its
+   two pins (RSZ-0074, run tim-mode-07). The start database is release
+   1.1's converged result, whose last round held 6 ps, so the rounds repair
+   the patch's paths and leave release 1.1's endpoints between 6 and 8 ps
+   as they were signed off.
 
 The base's scripts in steps 5 to 7 run unchanged in a work folder whose
 ``build/ohp`` holds the patched database, and whose RTL, bench and design

@@ -52,8 +52,8 @@ grep -E '^(registers|cells|layout|connections|nets|proof)' "$eco/reports/tim_mod
 # Place, route and repair with the base's scripts
 # ----------------------------------------------------------------------------
 
-# The base's ECO rounds, views and own checks run unchanged in a work folder
-# whose build/ohp holds the patched database, as 6_final and then 7_eco, and
+# The base's repair and route scripts, views and own checks run unchanged in
+# a work folder whose build/ohp holds the patched databases and 7_eco, and
 # whose RTL, bench and design file are the patched ones
 work=$eco/work
 mkdir -p "$work/build/ohp" "$work/build/signoff" "$root/build/signoff/ohp_tim_mode"
@@ -73,46 +73,77 @@ session "$logs/3_place.log" bash -c "cd $work && TIM_IN=$root/$base/7_eco.odb TI
     TIM_NETS_REWIRED=$stage/tim_mode_placed.rewired $openroad flow/tim_mode.tcl"
 grep '^TIM_MODE: ' "$logs/3_place.log"
 
-# Repair of the patch's paths before its route, one mode a session as in
-# flow/eco.sh, at the 6 ps that release 1.1's last round held. New and
-# rewired nets are estimated from their placement, as in the base's later
-# rounds: on this database, routed by an ECO, repair_design stopped on a net
-# whose global route reached one of its five pins (RSZ-0074). Every other
-# net keeps its extraction.
-input=$stage/tim_mode_placed.odb
-nets=$stage/tim_mode_placed.rewired
-for mode in func shift capture; do
-    python3 flow/spef_drop.py "$base/7_eco.spef" "$nets" "$stage/tim_mode_$mode.spef" > /dev/null
-    session "$logs/4_repair_$mode.log" bash -c "cd $work && ECO_MODE=$mode ECO_HOLD_MARGIN=6 ECO_ESTIMATE=placement \
-        ECO_IN=$input ECO_SPEF=$stage/tim_mode_$mode.spef ECO_NETS_IN=$nets \
-        ECO_OUT=$stage/tim_mode_$mode.odb ECO_NETS_OUT=$stage/tim_mode_$mode.nets $openroad flow/eco_repair.tcl"
-    grep '^ECO: .*cells new' "$logs/4_repair_$mode.log"
-    input=$stage/tim_mode_$mode.odb
-    nets=$stage/tim_mode_$mode.nets
-done
-sort -u "$nets" "$stage/tim_mode_placed.nets" > "$stage/tim_mode_route.nets"
-nets=$stage/tim_mode_route.nets
+# One repair session a mode, as in flow/eco.sh, at the 6 ps that release
+# 1.1's last round held. Nets changed earlier are estimated from their
+# placement, as in the base's later rounds: on this database, routed by an
+# ECO, repair_design stopped on a net whose global route reached one of its
+# pins (RSZ-0074). Every other net keeps its extraction.
+repair_modes() {
+    local stem=$1 spef=$2
+    input=$3
+    nets=$4
+    for mode in func shift capture; do
+        if [ -n "$nets" ]; then
+            python3 flow/spef_drop.py "$spef" "$nets" "$stage/${stem}_$mode.spef" > /dev/null
+        else
+            cp "$spef" "$stage/${stem}_$mode.spef"
+        fi
+        session "$logs/${stem}_$mode.log" bash -c "cd $work && ECO_MODE=$mode ECO_HOLD_MARGIN=6 ECO_ESTIMATE=placement \
+            ECO_IN=$input ECO_SPEF=$stage/${stem}_$mode.spef ${nets:+ECO_NETS_IN=$nets} \
+            ECO_OUT=$stage/${stem}_$mode.odb ECO_NETS_OUT=$stage/${stem}_$mode.nets $openroad flow/eco_repair.tcl"
+        grep '^ECO: .*cells new' "$logs/${stem}_$mode.log"
+        input=$stage/${stem}_$mode.odb
+        nets=$stage/${stem}_$mode.nets
+    done
+}
 
 # Of the nets whose wiring meets a pin away from its access points, only
 # those on the cells of the changed nets are taken up, so that the route
 # leaves the rest of the block as it is
-session "$logs/5_access.log" bash -c "cd $work && openroad -python -no_init flow/eco_access.py \
-    $input $nets $stage/tim_mode_access_all.nets"
-session "$logs/5_neighbours.log" openroad -python -no_init flow/eco_neighbours.py \
-    "$input" "$nets" "$stage/tim_mode_neighbours.nets"
-grep -F -x -f "$stage/tim_mode_neighbours.nets" "$stage/tim_mode_access_all.nets" > "$stage/tim_mode_access.nets" || true
-echo "tim_mode: $(wc -l < "$stage/tim_mode_access.nets") of $(wc -l < "$stage/tim_mode_access_all.nets") nets off their access points lie on the changed cells"
+route_changes() {
+    local stem=$1 input=$2 nets=$3
+    session "$logs/${stem}_access.log" bash -c "cd $work && openroad -python -no_init flow/eco_access.py \
+        $input $nets $stage/${stem}_access_all.nets"
+    session "$logs/${stem}_neighbours.log" openroad -python -no_init flow/eco_neighbours.py \
+        "$input" "$nets" "$stage/${stem}_neighbours.nets"
+    grep -F -x -f "$stage/${stem}_neighbours.nets" "$stage/${stem}_access_all.nets" > "$stage/${stem}_access.nets" || true
+    echo "tim_mode: $(wc -l < "$stage/${stem}_access.nets") of $(wc -l < "$stage/${stem}_access_all.nets") nets off their access points lie on the changed cells"
+    session "$logs/${stem}_route.log" bash -c "cd $work && ECO_IN=$input ECO_NETS=$nets ECO_ACCESS=$stage/${stem}_access.nets \
+        ECO_OUT=$stage/${stem}_route ECO_ROUTE=incremental $openroad flow/eco_route.tcl"
+    grep '^ECO: ' "$logs/${stem}_route.log"
+}
 
-session "$logs/5_route.log" bash -c "cd $work && ECO_IN=$input ECO_NETS=$nets ECO_ACCESS=$stage/tim_mode_access.nets \
-    ECO_OUT=$stage/6_final ECO_ROUTE=incremental $openroad flow/eco_route.tcl"
-grep '^ECO: ' "$logs/5_route.log"
+# Repair of the patch's paths before its route, with the new and rewired
+# nets estimated
+repair_modes tim_mode_repair "$base/7_eco.spef" "$stage/tim_mode_placed.odb" "$stage/tim_mode_placed.rewired"
+sort -u "$nets" "$stage/tim_mode_placed.nets" > "$stage/tim_mode_route.nets"
+route_changes tim_mode "$input" "$stage/tim_mode_route.nets"
 
-# The start database is release 1.1's converged result, whose last round
-# held 6 ps at every endpoint. The rounds hold the same 6 ps from the first,
-# so that they repair the patch's paths and not the base's endpoints
-# between 6 and 8 ps.
-echo "6_rounds"
-(cd "$work" && ECO_FIRST_MARGIN=6 bash flow/eco.sh) | tee "$logs/6_rounds.log"
+# Rounds of release 1.1's ECO on the routed patch. flow/eco.sh cannot run
+# here: its first round estimates from the global route, and on this
+# database repair_design stopped on RSZ-0074 (run tim-mode-07). The rounds
+# therefore run as its later rounds do, with the same scripts, until one
+# changes nothing, three routed rounds at most.
+database=$stage/tim_mode_route.odb
+parasitics=$stage/tim_mode_route.spef
+for round in 1 2 3 4; do
+    repair_modes "7_${round}" "$parasitics" "$database" ""
+    if [ ! -s "$nets" ]; then
+        echo "tim_mode: round $round changed nothing, ${database#$stage/} is final"
+        break
+    fi
+    if [ "$round" -eq 4 ]; then
+        echo "tim_mode: round 4 would still change $(wc -l < "$nets") nets; ${database#$stage/} is final"
+        break
+    fi
+    route_changes "7_${round}" "$input" "$nets"
+    database=$stage/7_${round}_route.odb
+    parasitics=$stage/7_${round}_route.spef
+done
+stem=${database%.odb}
+for ext in odb def v spef gds; do
+    cp "$stem.$ext" "$stage/7_eco.$ext"
+done
 
 for ext in odb def v spef gds; do
     cp "$stage/7_eco.$ext" "$eco/7_eco.$ext"
