@@ -476,3 +476,65 @@ The integrator must:
 #. Merge the macros' layout into the GDS before the chip's DRC and LVS.
 #. Commit the configuration after a fabric reset, and treat an ERROR on
    COMMIT or SNAPSHOT as a core reset in progress.
+
+13 Release 1.2
+==============
+
+Release 1.2 adds TIM_MODE (Interface, section 6.4) as an ECO on the routed
+database of release 1.1. No port, clock, memory or other register changes,
+and the constraints are release 1.1's. The release run of 1.2 has not been
+made, so the hand-off set of section 11 is still release 1.1's, and the
+figures below come from the development run tim-mode-07 on the database of
+run candidate-02, signed off before its repair rounds (Dietikon-OHP
+Specification, section 17).
+
+13.1 What changes for the chip
+------------------------------
+
+The items below change for chip integration with release 1.2.
+
+=====================  ======================================================================
+Item                   Change
+=====================  ======================================================================
+Register map           CONTROL[5:4] is TIM_MODE. Software that wrote CONTROL with bits 5:4
+                       set now selects a detection mode; reset value and mode 0 behave as
+                       release 1.1.
+Scan chains            chain 0 has 1,107 flops and chain 7 has 970, two more each, so the
+                       test patterns must be generated again. A shift of 1,107 cycles
+                       loads every chain.
+LEF                    to be compared with release 1.1's when the release run writes it; the
+                       ECO moves no pin and no start cell, and places its 200 cells inside
+                       the core.
+Liberty                to be regenerated from the ECO's layout; the clock-to-output of
+                       ``hrdata[5:4]`` and the setup of the AHB inputs into the new shadow
+                       bits change.
+Netlist, SPEF, GDS     replaced by the ECO's.
+SDC                    unchanged.
+=====================  ======================================================================
+
+13.2 Figures of the development run
+-----------------------------------
+
+The figures of run tim-mode-07 on the patch's routed database are listed
+below beside release 1.1's (run candidate-02).
+
+========================  =========================  =========================
+Figure                    tim-mode-07                candidate-02
+========================  =========================  =========================
+func setup at SS, TT, FF  +60.7, +122.9, +157.7 ps   +60.1, +123.7, +157.8 ps
+func hold at SS, TT, FF   +28.1, +14.6, +6.4 ps      +27.7, +14.4, +6.9 ps
+shift and capture setup   +505.3, +603.0, +655.4 ps  +506.9, +604.6, +656.4 ps
+shift and capture hold    +24.4, +14.6, +6.4 ps      +24.5, +14.4, +6.9 ps
+core_clk insertion, skew  316.0 ps, 61.8 ps          315.9 ps, 61.5 ps
+hclk skew                 23.9 ps                    24.2 ps
+Port-register skew at SS  24.0 ps                    24.0 ps
+Static IR drop, VDD       1.55%                      1.55%
+Power at TT               81.55 mW                   81.55 mW
+Cells placed, cell area   42,400, 6,499.9 um2        42,379, 6,496.5 um2
+Scan flops                8,572                      8,568
+========================  =========================  =========================
+
+Two nets (``_30575_`` and an output of ``tti_accepted[29]``) reached 190 ps
+of slew at SS against 160 ps on this database. The first repair round sizes
+their drivers up in place and buffers them, and its route was not finished
+when these notes were written. The release run gives the final figures.

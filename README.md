@@ -30,6 +30,7 @@ cells are not drawn.
 |---|---|---|---|
 | 1.0 | e5e11ec | release-1.0 | `SIGNOFF PASS`, 29 groups; `--release` 30 groups |
 | 1.1 | 92af101 | candidate-02 | `SIGNOFF PASS`, 28 groups; `--release` 30 groups |
+| 1.2 | not yet | (release run not made) | the ECO's stage and configuration are in place; development run tim-mode-07 below |
 
 Release 1.0 is rebuilt by checking out its commit in a fresh clone, `git
 checkout e5e11ec`, and running `make signoff` with an empty build folder
@@ -55,6 +56,42 @@ off at its worst pin against 15 ps on the routed tree of its first ECO
 round, and the two rows were left out again. Commit 4ee9fb2 returns the
 tree script to release 1.1's, so that the RTL, scripts, constraints and
 skew schedule that build the base database are those of 92af101.
+
+### Release 1.2: TIM detection mode as an ECO
+
+Release 1.2 adds TIM_MODE (CONTROL[5:4], Interface, section 6.4) to
+release 1.1 as an ECO on its routed database (specification, section 17).
+`rtl/`, `tb/` and the scripts that build the base are release 1.1's, and
+`make signoff` rebuilds the base from them. `eco/tim_mode.patch` changes
+the RTL and the bench in a copy under `build/tim_mode/src`, and `make
+tim-mode` resynthesizes that copy, proves the patch's seven registers
+against it, places the new cells with every start cell locked, repairs,
+routes the changed nets and runs release 1.1's repair rounds.
+`signoff/ohp_tim_mode.toml` signs the ECO off with the same locked limits,
+a [frozen] table against release 1.1's `7_eco.odb` and its own targets.
+
+The release run of 1.2, `make signoff` from a fresh clone at the release
+commit with base and ECO together, has not been made. The development
+runs tim-mode-01 to 07 ran the stage on candidate-02's database, which is
+release 1.1's as make rebuilds it. Run tim-mode-07 (commit 2506547 with the
+rounds of commit 012792b) gives the figures below. Its sign-off ran on the
+patch's routed database before the repair rounds (`6_final` of its work
+folder), since the rounds' route was still running at this commit.
+
+| Figure | tim-mode-07 (ECO) | release 1.1 |
+|---|---|---|
+| Sign-off (`signoff run` on `6_final`) | 27 groups pass; electrical (5 pins of 2 nets at 190 ps against 160, sized and buffered by the first round), goals (`nets_rerouted`) and record (no ECO row recorded yet) fail | 28 groups pass (candidate-02) |
+| Equivalence, RTL comparison, frozen | equiv 6 of 6 against the resynthesized netlist, rtl 6 of 6 against the patched RTL; frozen 7 of 7 | equiv and rtl 6 of 6 |
+| ECO targets (goals) | cells_added 212 (at most 220), cells_removed 191 (191), cells_moved 0 (0), nets_rerouted 1,339 (1,330: missed) |  |
+| Setup, every mode | func +60.7 ps SS, +122.9 TT, +157.7 FF; shift and capture +505.3, +603.0, +655.4 | +60.1, +123.7, +157.8; +506.9, +604.6, +656.4 |
+| Hold, every mode | func +28.1 ps SS, +14.6 TT, +6.4 FF; shift and capture +24.4, +14.6, +6.4 | +27.7, +14.4, +6.9; +24.5, +14.4, +6.9 |
+| Clock tree (own check) | core_clk insertion 316.0 ps, skew 61.8 ps; hclk skew 23.9 ps; offsets within 9.0 ps | 315.9, 61.5, 24.2, 9.1 |
+| Hold buffers, SLVT | 3,037 (3.41%); SLVT 3.4% | 3,027 (3.40%); 3.4% |
+| DRC, LVS, routing | 0, 0, 0 | the same |
+| Static IR drop, power at TT | 1.55% VDD; 81.55 mW | 1.55%; 81.55 mW |
+| Scan shift simulation | 8 chains, chain 0 1,107 and chain 7 970 flops, no error | 1,105/1,106 and 968 |
+| Four-state reset simulation | no unknown control output in 400 cycles | the same |
+| Bench, coverage, mutants (patched RTL) | 17 of 17; 99.5% lines, 98.5% branches; 29 of 30, 19 of 20 | the same on release 1.1's RTL |
 
 ![Routed layout, M4 to M7](doc/images/ohp_route.png)
 
@@ -114,6 +151,13 @@ Closed by the work of release 1.1 (run candidate-02 unless named):
 
 Open:
 
+* Release 1.2 has no release run yet. It is `make signoff
+  SIGNOFF_ARGS=--record` from a fresh clone at the release commit, base
+  and ECO together, then `--release` for both configurations. Run
+  tim-mode-07 signed off the routed patch before its repair rounds, and
+  three ECO items stand in `signoff/pending`: `nets_rerouted` at 1,339
+  against the 1,330 derived, the two nets over the slew limit that the
+  first round sizes, and the record row that the release run writes.
 * Hold buffers are 3.40% of the cell area against the 3.0% targeted. The
   input-port class holds 1,093 (714 on `rx_data`), since the `rx_capture`
   offset never settled and was left out (run cts-04), and the functional
@@ -157,9 +201,11 @@ reset simulation (`scripts/xcheck_reset.sh`), the flow through placement
 (`make ci-place`), `signoff run --early` on the placed database, the
 floorplan and scan check (`scripts/check_floorplan.py`), the same check on a
 copy with two banks re-entered in chain 0 (`tests/cases/damage_bank.tcl`),
-which must fail, and the document check, and prints a closing line with the
-counts passed and failed. On a clean clone of commit 8766df7 with an empty
-HOME it took about 23 minutes, all seven passing.
+which must fail, the ECO's lock, design, bench, mutants and coverage on the
+patched copy (`make tim-mode-src`, beside the flow steps), and the document
+check, and prints a closing line with the counts passed and failed. On a
+clean clone of commit 2506547 with an empty HOME it took about 23 minutes,
+all eight passing.
 
 ## Building
 
