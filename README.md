@@ -78,6 +78,16 @@ rounds of commit 012792b) gives the figures below. Its sign-off ran on the
 patch's routed database before the repair rounds (`6_final` of its work
 folder), since the rounds' route was still running at this commit.
 
+![ECO layout with its new cells marked](doc/images/ohp_tim_mode.png)
+
+The picture shows the routed patch of run tim-mode-07 (`6_final` of its
+work folder) coloured by unit, with the 212 cells that release 1.1's
+database lacks drawn as black squares (`scripts/layout_picture.py` with the
+start database's instance table, as `make picture-tim-mode` draws the final
+one). The TTI comparison's new gates lie beside the section monitor's
+accept bank in the south centre, and the read multiplexer's beside the AHB
+register file.
+
 | Figure | tim-mode-07 (ECO) | release 1.1 |
 |---|---|---|
 | Sign-off (`signoff run` on `6_final`) | 27 groups pass; electrical (5 pins of 2 nets at 190 ps against 160, sized and buffered by the first round), goals (`nets_rerouted`) and record (no ECO row recorded yet) fail | 28 groups pass (candidate-02) |
