@@ -26,7 +26,7 @@ define sdc_matched
 	@! grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(LOGS)/$(1).log
 endef
 
-.PHONY: tim-mode-src tim-mode signoff-tim-mode picture-tim-mode signoff-base synth floorplan pdn place ci-place cts groute route finish eco views views-readback signoff own-checks own-checks-bad picture-route ci picture clean
+.PHONY: synth floorplan pdn place ci-place cts groute route finish eco views views-readback signoff own-checks own-checks-bad picture-route ci picture clean
 
 synth:     $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_3_pins.odb
@@ -152,51 +152,6 @@ views-readback: $(BUILD)/views/ohp_skew_realized.csv scripts/readback_sta.tcl sc
 	python3 scripts/views_manifest.py --run $(VIEWS_RUN) --gds $(BUILD)/views/$(DESIGN).gds; exit $$status
 
 # ----------------------------------------------------------------------------
-# ECO of release 1.2: TIM detection mode on release 1.1's routed database
-# ----------------------------------------------------------------------------
-
-# The patch of rtl/ and tb/ applies to a copy, so that the release 1.1 RTL,
-# bench and database stay as they are
-TIM       := build/tim_mode
-TIM_SRC   := $(TIM)/src/applied
-TB_FILES  := $(wildcard tb/*.sv tb/models/*.sv)
-
-tim-mode-src: $(TIM_SRC)
-
-$(TIM_SRC): eco/tim_mode.patch $(RTL_FILES) $(TB_FILES)
-	rm -rf $(TIM)/src
-	mkdir -p $(TIM)/src
-	cp -r rtl tb $(TIM)/src/
-	patch -s -d $(TIM)/src -p1 < eco/tim_mode.patch
-	touch $@
-
-# The stage synthesizes the patched RTL, patches release 1.1's final
-# database and runs the base's ECO rounds on it (Specification, section 17)
-TIM_FILES := flow/tim_mode.sh flow/tim_mode.tcl flow/eco_neighbours.py flow/eco_patch.py eco/tim_mode.json flow/synth.tcl
-
-tim-mode: $(TIM)/7_eco.odb
-
-$(TIM)/7_eco.odb: $(BUILD)/7_eco.odb $(TIM_SRC) $(TIM_FILES) $(ECO_FILES) $(SETUP) $(SDC)
-	bash flow/tim_mode.sh
-
-# Views, own checks and read-back of the ECO run in its work folder, whose
-# build/ohp holds the ECO's database, with the base's targets and scripts
-TIM_MAKE := $(MAKE) --no-print-directory -C $(TIM)/work -o build/ohp/7_eco.odb VIEWS_RUN=$(VIEWS_RUN)
-
-signoff-tim-mode: $(TIM)/7_eco.odb
-	@mkdir -p $(TIM)/logs
-	status=0; \
-	$(TIM_MAKE) views > $(TIM)/logs/views.log 2>&1 || { echo "ECO views failed, see $(TIM)/logs/views.log"; status=1; }; \
-	$(TIM_MAKE) own-checks > $(TIM)/logs/own_checks.log 2>&1 & own=$$!; \
-	$(TIM_MAKE) own-checks-bad > $(TIM)/logs/own_checks_bad.log 2>&1 & bad=$$!; \
-	signoff run signoff/ohp_tim_mode.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
-	$(TIM_MAKE) views-readback > $(TIM)/logs/views_readback.log 2>&1 || { echo "ECO views read-back failed, see $(TIM)/logs/views_readback.log"; status=1; }; \
-	wait $$own || { echo "ECO own checks failed, see $(TIM)/logs/own_checks.log"; status=1; }; \
-	wait $$bad || { echo "ECO own checks on bad inputs failed, see $(TIM)/logs/own_checks_bad.log"; status=1; }; \
-	grep -E '^(PASS|FAIL) ' $(TIM)/logs/own_checks.log; \
-	exit $$status
-
-# ----------------------------------------------------------------------------
 # Sign-off: the signoff command, then the project's own checks
 # ----------------------------------------------------------------------------
 
@@ -233,16 +188,7 @@ own-checks-bad: $(BUILD)/7_eco.odb
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-signoff: $(BUILD)/7_eco.odb
-	@mkdir -p $(LOGS)
-	status=0; \
-	$(MAKE) signoff-base > $(LOGS)/signoff_base.log 2>&1 & base=$$!; \
-	$(MAKE) signoff-tim-mode || status=1; \
-	wait $$base || status=1; \
-	cat $(LOGS)/signoff_base.log; \
-	exit $$status
-
-signoff-base: $(BUILD)/7_eco.odb views
+signoff: $(BUILD)/7_eco.odb views
 	@mkdir -p $(LOGS)
 	status=0; \
 	$(MAKE) own-checks > $(LOGS)/own_checks.log 2>&1 & own=$$!; \
@@ -264,13 +210,6 @@ picture: $(PICTURE_DB) scripts/dump_instances.tcl scripts/layout_picture.py
 	@mkdir -p $(BUILD)/reports
 	DATABASE=$(PICTURE_DB) OUTPUT=$(BUILD)/reports/instances.csv $(OPENROAD) scripts/dump_instances.tcl > $(LOGS)/picture.log 2>&1
 	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(BUILD)/reports/instances.csv $(BUILD)/reports/layout.png
-
-# The ECO's final layout, with the cells that release 1.1's lacks marked
-picture-tim-mode: $(TIM)/7_eco.odb scripts/dump_instances.tcl scripts/layout_picture.py
-	@mkdir -p $(TIM)/reports
-	DATABASE=$(BUILD)/7_eco.odb OUTPUT=$(TIM)/reports/instances_start.csv $(OPENROAD) scripts/dump_instances.tcl > $(TIM)/logs/picture.log 2>&1
-	DATABASE=$(TIM)/7_eco.odb OUTPUT=$(TIM)/reports/instances.csv $(OPENROAD) scripts/dump_instances.tcl >> $(TIM)/logs/picture.log 2>&1
-	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(TIM)/reports/instances.csv $(TIM)/reports/layout.png $(TIM)/reports/instances_start.csv
 
 # Upper metals of the hand-off GDS
 picture-route: $(BUILD)/7_eco.odb scripts/gds_picture.py

@@ -167,6 +167,7 @@ module ohp #(
   // Registers
   logic          cfg_req;
   logic [1127:0] cfg_bus;
+  logic [1:0]    cfg_bus_tim_mode;
   logic          cfg_ack;
   logic          snap_req;
   logic          snap_ack;
@@ -175,6 +176,7 @@ module ohp #(
   logic          cfg_oci;
   logic          cfg_force_ais;
   logic          cfg_tim_enable;
+  logic [1:0]    cfg_tim_mode;
   logic [15:0]   cfg_lof_set;
   logic [15:0]   cfg_lof_clear;
   logic [15:0]   cfg_lom_set;
@@ -355,6 +357,7 @@ module ohp #(
     .uncorr_row_parity (uncorr_row_parity),
     .uncorr_row        (uncorr_row),
     .cfg_tti_match     (cfg_tti_match),
+    .cfg_tim_mode      (cfg_tim_mode),
     .cfg_bdi_frames    (cfg_bdi_frames),
     .cfg_iae_frames    (cfg_iae_frames),
     .cfg_biae_frames   (cfg_biae_frames),
@@ -428,6 +431,7 @@ module ohp #(
     .hresetn           (hresetn),
     .cfg_req           (cfg_req),
     .cfg_bus           (cfg_bus),
+    .cfg_bus_tim_mode  (cfg_bus_tim_mode),
     .snap_req          (snap_req),
     .cfg_ack           (cfg_ack),
     .snap_ack          (snap_ack),
@@ -436,6 +440,7 @@ module ohp #(
     .cfg_oci           (cfg_oci),
     .cfg_force_ais     (cfg_force_ais),
     .cfg_tim_enable    (cfg_tim_enable),
+    .cfg_tim_mode      (cfg_tim_mode),
     .cfg_lof_set       (cfg_lof_set),
     .cfg_lof_clear     (cfg_lof_clear),
     .cfg_lom_set       (cfg_lom_set),
@@ -452,29 +457,30 @@ module ohp #(
   assign status = {d_tim, d_biae, d_iae, d_bdi, d_ais, lom, lof, oof};
 
   ohp_ahb_regs u_ahb_regs (
-    .hclk          (bus_clock),
-    .hresetn       (hresetn),
-    .scan_en       (scan_en),
-    .hsel          (hsel),
-    .haddr         (haddr),
-    .htrans        (htrans),
-    .hwrite        (hwrite),
-    .hsize         (hsize),
-    .hwdata        (hwdata),
-    .hready        (hready),
-    .hrdata        (hrdata),
-    .hreadyout     (hreadyout),
-    .hresp         (hresp),
-    .irq           (irq),
-    .cfg_ack       (cfg_ack),
-    .snap_ack      (snap_ack),
-    .core_rst      (rst),
-    .snap_counters (snap_counters),
-    .snap_tti      (snap_tti),
-    .status        (status),
-    .cfg_req       (cfg_req),
-    .cfg_bus       (cfg_bus),
-    .snap_req      (snap_req)
+    .hclk             (bus_clock),
+    .hresetn          (hresetn),
+    .scan_en          (scan_en),
+    .hsel             (hsel),
+    .haddr            (haddr),
+    .htrans           (htrans),
+    .hwrite           (hwrite),
+    .hsize            (hsize),
+    .hwdata           (hwdata),
+    .hready           (hready),
+    .hrdata           (hrdata),
+    .hreadyout        (hreadyout),
+    .hresp            (hresp),
+    .irq              (irq),
+    .cfg_ack          (cfg_ack),
+    .snap_ack         (snap_ack),
+    .core_rst         (rst),
+    .snap_counters    (snap_counters),
+    .snap_tti         (snap_tti),
+    .status           (status),
+    .cfg_req          (cfg_req),
+    .cfg_bus          (cfg_bus),
+    .cfg_bus_tim_mode (cfg_bus_tim_mode),
+    .snap_req         (snap_req)
   );
 
 endmodule

@@ -25,6 +25,7 @@ module ohp_ahb_regs (
   input  logic [7:0]    status,
   output logic          cfg_req,
   output logic [1127:0] cfg_bus,
+  output logic [1:0]    cfg_bus_tim_mode,
   output logic          snap_req
 );
 
@@ -107,6 +108,7 @@ module ohp_ahb_regs (
   logic          snapshot_copy;
 
   logic [3:0]    control;
+  logic [1:0]    tim_mode;
   logic [31:0]   lof_persist;
   logic [31:0]   lom_persist;
   logic [31:0]   defect_persist;
@@ -356,6 +358,7 @@ module ohp_ahb_regs (
   always_ff @(posedge hclk) begin
     if (rst) begin
       control        <= 4'd0;
+      tim_mode       <= 2'd0;
       lof_persist    <= 32'h00F6_00F6;
       lom_persist    <= 32'h00F6_00F6;
       defect_persist <= 32'h0303_0505;
@@ -363,7 +366,10 @@ module ohp_ahb_regs (
       irq_enable     <= 8'd0;
     end else if (write_control_page) begin
       case (phase_index)
-        INDEX_CONTROL:        control        <= hwdata[3:0];
+        INDEX_CONTROL: begin
+          control  <= hwdata[3:0];
+          tim_mode <= hwdata[5:4];
+        end
         INDEX_IRQ_ENABLE:     irq_enable     <= hwdata[7:0];
         INDEX_LOF_PERSIST:    lof_persist    <= hwdata;
         INDEX_LOM_PERSIST:    lom_persist    <= hwdata;
@@ -402,6 +408,9 @@ module ohp_ahb_regs (
   end
 
   assign cfg_bus = {tti_transmit, tti_expected, tti_match, defect_persist, lom_persist, lof_persist, control};
+
+  // TIM_MODE crosses beside the bus, so the bus keeps its bit positions
+  assign cfg_bus_tim_mode = tim_mode;
 
   // ==========================================================================
   // Snapshot copies
@@ -452,7 +461,7 @@ module ohp_ahb_regs (
       PAGE_CONTROL: begin
         case (read_index)
           INDEX_ID:             read_data = ID_VALUE;
-          INDEX_CONTROL:        read_data = {28'd0, control};
+          INDEX_CONTROL:        read_data = {26'd0, tim_mode, control};
           INDEX_COMMIT:         read_data = {31'd0, cfg_req ^ cfg_ack_seen};
           INDEX_STATUS:         read_data = {23'd0, core_in_reset, status_sync};
           INDEX_IRQ_STATUS:     read_data = {24'd0, irq_status};

@@ -9,6 +9,7 @@ module ohp_core_regs (
   input  logic          hresetn,
   input  logic          cfg_req,
   input  logic [1127:0] cfg_bus,
+  input  logic [1:0]    cfg_bus_tim_mode,
   input  logic          snap_req,
   output logic          cfg_ack,
   output logic          snap_ack,
@@ -17,6 +18,7 @@ module ohp_core_regs (
   output logic          cfg_oci,
   output logic          cfg_force_ais,
   output logic          cfg_tim_enable,
+  output logic [1:0]    cfg_tim_mode,
   output logic [15:0]   cfg_lof_set,
   output logic [15:0]   cfg_lof_clear,
   output logic [15:0]   cfg_lom_set,
@@ -101,6 +103,17 @@ module ohp_core_regs (
     .load    (cfg_capture),
     .d       (cfg_bus),
     .q       (config_bank)
+  );
+
+  ohp_reg_bank #(
+    .WIDTH (2)
+  ) u_config_tim_mode (
+    .clk     (clk),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .load    (cfg_capture),
+    .d       (cfg_bus_tim_mode),
+    .q       (cfg_tim_mode)
   );
 
   // Committed fields

@@ -11,6 +11,7 @@ module ohp_mon_tti (
   input  logic [5:0]   frame_index,
   input  logic [7:0]   frame_byte,
   input  logic [3:0]   cfg_tti_match,
+  input  logic [1:0]   cfg_tim_mode,
   input  logic [255:0] expected_head,
   output logic [511:0] accepted,
   output logic         d_tim
@@ -45,6 +46,10 @@ module ohp_mon_tti (
   logic [3:0]   count_step;
   logic [3:0]   count_next;
   logic [3:0]   threshold;
+
+  logic         sapi_differs;
+  logic         dapi_differs;
+  logic         mismatch;
 
   // Read stage, previous multiframe's byte at this index. The read fields
   // hold until the next frame, so the later stages use them as they are.
@@ -146,12 +151,24 @@ module ohp_mon_tti (
     end
   end
 
-  // Mismatch against expected bytes 0 to 31
+  // Mismatch by detection mode: SAPI is bytes 0 to 15, DAPI bytes 16 to 31
+  assign sapi_differs = |(accepted[127:0] ^ expected_head[127:0]);
+  assign dapi_differs = |(accepted[255:128] ^ expected_head[255:128]);
+
+  always_comb begin
+    case (cfg_tim_mode)
+      2'd0:    mismatch = sapi_differs | dapi_differs;
+      2'd1:    mismatch = sapi_differs;
+      2'd2:    mismatch = dapi_differs;
+      default: mismatch = 1'b0;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       d_tim <= 1'b0;
     end else if (accept_done) begin
-      d_tim <= |(accepted[255:0] ^ expected_head);
+      d_tim <= mismatch;
     end
   end
 

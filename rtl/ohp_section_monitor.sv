@@ -32,6 +32,7 @@ module ohp_section_monitor (
   input  logic         uncorr_row_parity,
   input  logic [1:0]   uncorr_row,
   input  logic [3:0]   cfg_tti_match,
+  input  logic [1:0]   cfg_tim_mode,
   input  logic [7:0]   cfg_bdi_frames,
   input  logic [7:0]   cfg_iae_frames,
   input  logic [7:0]   cfg_biae_frames,
@@ -209,6 +210,7 @@ module ohp_section_monitor (
     .frame_index   (overhead_index),
     .frame_byte    (overhead_tti),
     .cfg_tti_match (cfg_tti_match),
+    .cfg_tim_mode  (cfg_tim_mode),
     .expected_head (cfg_tti_expected[255:0]),
     .accepted      (accepted_tti),
     .d_tim         (d_tim)

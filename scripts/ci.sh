@@ -28,14 +28,6 @@ step() {
 # Function: lock, design, bench, mutants, coverage
 # ----------------------------------------------------------------------------
 
-# The ECO's patched RTL and bench run beside the flow steps below
-tim_mode_function() {
-    make tim-mode-src &&
-        signoff run signoff/ohp_tim_mode.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci/tim_mode
-}
-tim_mode_function > build/ci/tim-mode-background.log 2>&1 &
-tim_mode_job=$!
-
 step function signoff run signoff/ohp.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci/function
 step xcheck bash scripts/xcheck_reset.sh
 
@@ -56,18 +48,6 @@ floorplan_bad() {
     grep '^FAIL  scan banks' build/ci/check_floorplan_bad.rpt
 }
 step floorplan-bad floorplan_bad
-
-# ----------------------------------------------------------------------------
-# ECO: lock, design, bench, mutants and coverage of the patched copy
-# ----------------------------------------------------------------------------
-
-tim_mode_wait() {
-    wait "$tim_mode_job"
-    local status=$?
-    cat build/ci/tim-mode-background.log
-    return $status
-}
-step tim-mode-function tim_mode_wait
 
 # ----------------------------------------------------------------------------
 # Documents

@@ -119,6 +119,11 @@ scheme = "qualified"
 from   = ["cfg_bus"]
 reason = "held data: the shadow registers do not change during a commit, and the core loads them only at the edge that follows the synchronized commit request (Specification, section 9.2)"
 
+[[crossing]]                       # TIM_MODE shadow into the committed mode
+scheme = "qualified"
+from   = ["cfg_bus_tim_mode"]
+reason = "held data beside the shadow bus: the TIM_MODE shadow does not change during a commit, and the core loads it with the rest of the configuration at the edge that follows the synchronized commit request (Specification, section 9.2)"
+
 [[crossing]]                       # held snapshot into COUNT0 to COUNT5 and TTI_ACCEPTED
 scheme = "qualified"
 from   = ["snap_counters", "snap_tti"]

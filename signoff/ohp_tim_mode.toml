@@ -12,15 +12,6 @@ odb   = "build/tim_mode/7_eco.odb"
 gds   = "build/tim_mode/7_eco.gds"
 
 # ----------------------------------------------------------------------------
-# Clock-domain crossing of the new field
-# ----------------------------------------------------------------------------
-
-[[crossing]]                       # TIM_MODE shadow into the committed mode
-scheme = "qualified"
-from   = ["cfg_bus_tim_mode"]
-reason = "held data beside the shadow bus: the TIM_MODE shadow does not change during a commit, and the core loads it with the rest of the configuration at the edge that follows the synchronized commit request (Specification, section 9.2)"
-
-# ----------------------------------------------------------------------------
 # ECO against release 1.1's final database
 # ----------------------------------------------------------------------------
 
