@@ -27,7 +27,7 @@ module ohp_descrambler (
     end
     for (int t = 0; t < 128; t++) begin
       keystream_masks[16 * (127 - t) +: 16] = state_mask[15];
-      feedback = state_mask[15] ^ state_mask[14] ^ state_mask[12] ^ state_mask[3];
+      feedback = state_mask[15] ^ state_mask[11] ^ state_mask[2] ^ state_mask[0];
       for (int i = 15; i > 0; i--) begin
         state_mask[i] = state_mask[i - 1];
       end
@@ -42,7 +42,7 @@ module ohp_descrambler (
       state_mask[i] = 16'(1) << i;
     end
     for (int t = 0; t < 128; t++) begin
-      feedback = state_mask[15] ^ state_mask[14] ^ state_mask[12] ^ state_mask[3];
+      feedback = state_mask[15] ^ state_mask[11] ^ state_mask[2] ^ state_mask[0];
       for (int i = 15; i > 0; i--) begin
         state_mask[i] = state_mask[i - 1];
       end
@@ -60,7 +60,7 @@ module ohp_descrambler (
     state = SEED;
     for (int t = 0; t < 80; t++) begin
       first_keystream[79 - t] = state[15];
-      state = {state[14:0], state[15] ^ state[14] ^ state[12] ^ state[3]};
+      state = {state[14:0], state[15] ^ state[11] ^ state[2] ^ state[0]};
     end
   endfunction
 
@@ -68,7 +68,7 @@ module ohp_descrambler (
     logic [15:0] state;
     state = SEED;
     for (int t = 0; t < 80; t++) begin
-      state = {state[14:0], state[15] ^ state[14] ^ state[12] ^ state[3]};
+      state = {state[14:0], state[15] ^ state[11] ^ state[2] ^ state[0]};
     end
     first_next_state = state;
   endfunction
