@@ -243,7 +243,8 @@ makes a correct decoder's late corrections stale.
      - one
    * - Correction after the done of its row
      - queued, then applied and counted as corrected if the lane reaches it
-       before the row leaves C2
+       before the row leaves C2, or discarded without counting if the done
+       marks its codeword
      - one, if it is left behind
    * - Correction or done past the deadline while the row is still in C2
      - accepted, and entries not written back when the row leaves C2 are
@@ -295,9 +296,10 @@ a later pulse overwrites an earlier one. A pulse in the last cycles before
 or the next.
 
 ``cmp_valid_out`` is a one-cycle pulse in the cycle of every ``tx_sof``.
-With it, ``cmp_bei_out`` gives the BIP-8 errors after correction of the last
-frame checked (0 to 8), ``cmp_biae_out`` gives dIAE, and ``cmp_bdi_out`` is
-high when dLOF, dLOM or dAIS is declared, or dTIM with TIM_ENABLE.
+When ``tx_sof`` starts egress frame *i*, ``cmp_bei_out`` gives the BIP-8
+errors after correction of frame *i* - 3 (0 to 8), ``cmp_biae_out`` gives
+dIAE, and ``cmp_bdi_out`` is high when dLOF, dLOM or dAIS is declared, or
+dTIM with TIM_ENABLE.
 
 6 AHB-Lite
 ==========
@@ -352,7 +354,8 @@ again when the reset ends.
 
 An ERROR takes two cycles, as AHB-Lite defines it. ``hresp`` is high in both,
 ``hreadyout`` is low in the first and high in the second. A transfer whose
-address phase falls in the second cycle is served normally.
+address phase falls in the second cycle is served normally, and a read there
+has no wait state.
 
 6.4 Register map
 ----------------
@@ -386,6 +389,8 @@ COUNT0 to COUNT5 hold the counters in the order of the Specification, section
 3.2. The three TTI blocks hold byte 4n + j of the TTI in bits [8j+7:8j] of
 word *n*, at address base + 4n. The defects in STATUS are the core's levels
 after two hclk flops, so a read returns them two or three hclk cycles late.
+From a core reset until the first IF, STATUS[0] (OOF) is 1, and STATUS[7:1]
+are 0 until their defects are declared.
 The persistence fields and their meaning are given in the Specification,
 sections 3.1 and 3.2.
 
@@ -498,10 +503,15 @@ as listed below, or the order is free.
        first and with ERROR if the reset is, never with a lost access. A
        snapshot that ends with OKAY returns the values copied before the
        reset.
-   * - ``hresetn`` during a commit
+   * - ``hresetn`` during a commit, software or automatic
      - The commit is taken whole or not at all, except when ``hresetn`` is
-       sampled low in the first hclk cycle of the data phase (Specification,
-       section 9.2).
+       sampled low in the first hclk cycle of a software commit's data phase
+       or of an automatic commit (Specification, section 9.2).
+   * - ``hresetn`` during a snapshot
+     - The core takes the snapshot whole or not at all. If it took it, the
+       counts are lost with COUNT0 to COUNT5, which ``hresetn`` clears, and
+       the next snapshot counts from it. Otherwise the next snapshot counts
+       from the one before.
    * - STATUS read and a defect change
      - The order is free. The read returns the level seen by the hclk side in
        that cycle.
