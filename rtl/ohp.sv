@@ -115,6 +115,7 @@ module ohp #(
   // Row buffer
   logic [1:0]    row_now;
   logic [1:0]    row_cur;
+  logic [3:0]    slot_accept;
   logic [3:0]    slot_parity;
   logic [3:0]    slot_good;
   logic [1:0]    lane_req;
@@ -247,6 +248,7 @@ module ohp #(
     .dec_raw_tag   (dec_raw_tag),
     .row_now       (row_now),
     .row_cur       (row_cur),
+    .slot_accept   (slot_accept),
     .slot_parity   (slot_parity),
     .slot_good     (slot_good),
     .lane_grant    (lane_grant),
@@ -276,6 +278,7 @@ module ohp #(
     .dec_corr_uncorr   (dec_corr_uncorr),
     .row_now           (row_now),
     .row_cur           (row_cur),
+    .slot_accept       (slot_accept),
     .slot_parity       (slot_parity),
     .al_epoch          (al_epoch),
     .al_realign        (al_realign),

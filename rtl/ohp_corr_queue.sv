@@ -15,6 +15,7 @@ module ohp_corr_queue (
   input  logic [15:0] dec_corr_uncorr,
   input  logic [1:0]  row_now,
   input  logic [1:0]  row_cur,
+  input  logic [3:0]  slot_accept,
   input  logic [3:0]  slot_parity,
   input  logic        al_epoch,
   input  logic        al_realign,
@@ -72,18 +73,15 @@ module ohp_corr_queue (
   // Tag check
   // ==========================================================================
 
-  logic [1:0] slot_age;
-  logic       slot_in_lanes;
-  logic       epoch_match;
-  logic       parity_match;
-  logic       tag_ok;
+  logic slot_open;
+  logic epoch_match;
+  logic parity_match;
+  logic tag_ok;
 
-  // C1 and C2 are one and two rows behind the row being written
-  assign slot_age      = row_now - capture_slot;
-  assign slot_in_lanes = slot_age[1] ^ slot_age[0];
-  assign epoch_match   = (capture_epoch == al_epoch);
-  assign parity_match  = (capture_parity == slot_parity[capture_slot]);
-  assign tag_ok        = slot_in_lanes & epoch_match & parity_match & ~al_realign;
+  assign slot_open    = slot_accept[capture_slot];
+  assign epoch_match  = (capture_epoch == al_epoch);
+  assign parity_match = (capture_parity == slot_parity[capture_slot]);
+  assign tag_ok       = slot_open & epoch_match & parity_match & ~al_realign;
 
   // ==========================================================================
   // Slot bookkeeping

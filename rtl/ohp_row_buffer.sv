@@ -24,6 +24,7 @@ module ohp_row_buffer (
   output logic [3:0]   dec_raw_tag,
   output logic [1:0]   row_now,
   output logic [1:0]   row_cur,
+  output logic [3:0]   slot_accept,
   output logic [3:0]   slot_parity,
   output logic [3:0]   slot_good,
   output logic [1:0]   lane_grant,
@@ -86,8 +87,14 @@ module ohp_row_buffer (
   logic [3:0] slot_write;
   logic [3:0] slot_read;
   logic [3:0] slot_lanes;
+  logic       written_next;
+  logic       row_written;
 
   assign row_next = al_valid ? al_row : row_now;
+
+  // The row in W is written once word 254 has reached the macros, and stays
+  // so through the gap until the next row starts
+  assign written_next = ~al_valid & (in_valid ? (in_col == 8'd254) : row_written);
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
@@ -109,6 +116,18 @@ module ohp_row_buffer (
       slot_write <= write_next;
       slot_read  <= read_next;
       slot_lanes <= ~write_next & ~read_next;
+    end
+  end
+
+  // The slot in W takes corrections as soon as its row is written, because a
+  // decoder can answer before the next row starts
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      row_written <= 1'b0;
+      slot_accept <= 4'b1100;
+    end else begin
+      row_written <= written_next;
+      slot_accept <= ~read_next & (~write_next | {4{written_next}});
     end
   end
 
