@@ -228,8 +228,9 @@ makes a correct decoder's late corrections stale.
    * - Violation
      - Outcome
      - Decoder fault
-   * - Correction or done whose slot is not in C1 or C2, or whose parity
-       differs from the slot's (late or early by a row, or held back a frame)
+   * - Correction or done whose slot is not in C1 or C2 nor in W with its
+       row written, or whose parity differs from the slot's (late or early
+       by a row, or held back a frame)
      - dropped
      - one, if the epoch bit is current
    * - Correction or done of an abandoned epoch

@@ -347,7 +347,8 @@ in each state, in this order.
 State    Owner               Work
 =======  ==================  ======================================================================
 W        aligner             one write a valid word at address *c*, sent to the decoder in the same
-                             cycle
+                             cycle; once word 254 is written, corrections and the done of the row
+                             are queued
 C1       engine lanes        corrections arrive and are queued, and entries of a row whose done was
                              accepted are applied
 C2       engine lanes        the lanes finish the row
@@ -360,6 +361,8 @@ slot *r* - 1 in C1, slot *r* - 2 in C2 and slot *r* + 1 in R, all modulo 4.
 The current row is that of the registered word, or the last row while no
 word is valid, so a slot changes state in the cycle in which column 0
 reaches the macros. Egress row 0 therefore starts when ingress row 3 starts.
+A slot in W counts as written from the cycle after word 254 reaches its
+macros until the next row starts, however long the gap to that row.
 
 The slot states are decided a cycle ahead from the aligner's word and held
 in flops, so every macro input is selected by a registered state. This keeps
@@ -390,9 +393,12 @@ keeps its frame cadence and carries AIS while dLOF is declared.
 
 Capture registers at the north edge take the decoder's correction inputs in
 every cycle. A correction or a done is accepted when the slot in its tag is
-in C1 or C2, the epoch bit of the tag equals the current epoch, and the
-parity bit equals the parity that the slot keeps. Anything else is dropped.
-The Interface, section 3.4, lists which drops count as decoder faults.
+in C1 or C2, or in W with its row written (section 4), the epoch bit of the
+tag equals the current epoch, and the parity bit equals the parity that the
+slot keeps. Anything else is dropped. A decoder can therefore answer in any
+cycle after word 254 of a row has left ``dec_raw_data``, however long the gap
+to the next row. The lanes apply a row's entries only in C1 and C2. The
+Interface, section 3.4, lists which drops count as decoder faults.
 
 An accepted correction goes to the queue of its half, chosen by
 ``dec_corr_byte[3]``. The entry holds the word, the byte within the half
