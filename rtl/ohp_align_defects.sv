@@ -40,14 +40,24 @@ module ohp_align_defects (
 
   logic [15:0] lof_count;
   logic        lof_reached;
+  logic [15:0] lof_limit;
+  logic        lof_restart;
 
-  // Frame starts are at least 1020 cycles apart, so the limit compare is
-  // registered and sees the count settled since the last frame.
+  assign lof_limit   = lof ? cfg_lof_clear : cfg_lof_set;
+  assign lof_restart = (word_oof == lof) || lof_reached;
+
+  // The limit compare is registered for timing. A realignment can start a
+  // frame one cycle after the last one, so the compare is made for the count
+  // and state that this cycle's frame start leaves behind.
   always_ff @(posedge clk) begin
     if (rst) begin
       lof_reached <= 1'b0;
+    end else if (!frame_tick) begin
+      lof_reached <= (17'(lof_count) + 17'd1) >= 17'(lof_limit);
+    end else if (lof_restart) begin
+      lof_reached <= (word_oof ? cfg_lof_clear : cfg_lof_set) <= 16'd1;
     end else begin
-      lof_reached <= (17'(lof_count) + 17'd1) >= 17'(lof ? cfg_lof_clear : cfg_lof_set);
+      lof_reached <= (17'(lof_count) + 17'd2) >= 17'(lof_limit);
     end
   end
 
@@ -128,12 +138,22 @@ module ohp_align_defects (
 
   logic [15:0] lom_count;
   logic        lom_reached;
+  logic [15:0] lom_limit;
+  logic        lom_restart;
 
+  assign lom_limit   = lom ? cfg_lom_clear : cfg_lom_set;
+  assign lom_restart = (oom == lom) || lom_reached;
+
+  // Compare for the state after this cycle's tick, as for dLOF
   always_ff @(posedge clk) begin
     if (rst) begin
       lom_reached <= 1'b0;
+    end else if (!mfas_tick) begin
+      lom_reached <= (17'(lom_count) + 17'd1) >= 17'(lom_limit);
+    end else if (lom_restart) begin
+      lom_reached <= (oom ? cfg_lom_clear : cfg_lom_set) <= 16'd1;
     end else begin
-      lom_reached <= (17'(lom_count) + 17'd1) >= 17'(lom ? cfg_lom_clear : cfg_lom_set);
+      lom_reached <= (17'(lom_count) + 17'd2) >= 17'(lom_limit);
     end
   end
 

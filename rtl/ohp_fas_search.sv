@@ -60,12 +60,33 @@ module ohp_fas_search #(
     end
   end
 
+  logic       presync_held;
+  logic       presync_end;
+  logic [2:0] pipeline_words;
+  logic       stage1_valid;
+  logic       stage2_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      presync_held <= 1'b0;
+    end else begin
+      presync_held <= presync_active;
+    end
+  end
+
+  // The failed confirm reaches the state machine three words after the
+  // compare, so the words already compared by then open the fresh dwell.
+  assign presync_end    = presync_held && !presync_active;
+  assign pipeline_words = 3'(stage1_valid) + 3'(stage2_valid) + 3'(hit_valid) + 3'(token_valid);
+
   // A failed presync restarts the dwell of the group that held the hit
   always_ff @(posedge clk) begin
     if (rst || flush) begin
       dwell_count <= '0;
     end else if (presync_active) begin
       dwell_count <= '0;
+    end else if (presync_end) begin
+      dwell_count <= 10'(pipeline_words);
     end else if (token_valid) begin
       if (dwell_last) begin
         dwell_count <= '0;
@@ -116,7 +137,6 @@ module ohp_fas_search #(
 
   logic [POSITIONS-1:0] hit_vector;
   logic [6:0]           stage1_base;
-  logic                 stage1_valid;
 
   always_ff @(posedge clk) begin
     hit_vector  <= compare;
@@ -168,7 +188,6 @@ module ohp_fas_search #(
   logic [CHUNKS-1:0]   stage2_any;
   logic [4*CHUNKS-1:0] stage2_index;
   logic [6:0]          stage2_base;
-  logic                stage2_valid;
   logic                stage2_confirm;
 
   always_ff @(posedge clk) begin
