@@ -619,8 +619,7 @@ routed tree of the first ECO round, against the 15 ps allowed, since the
 chain is chosen on the placement estimate (runs/candidate-03.rst). The two
 rows are therefore left out of the table, as in release 1.1 (92af101). The
 stage that realizes such a group (commits 19fe9ae and 0de6c95) is taken out
-of the tree script again, so that make rebuilds release 1.1's database for
-the ECO of section 17. A group can return once a run realizes it within
+of the tree script again. A group can return once a run realizes it within
 15 ps.
 
 The merge-loop offset is left out. The merge registers have 247 ps of setup
@@ -1179,14 +1178,18 @@ Run                  Covers
 ===================  ===============================================================================
 ``workload``         full frames with a valid word in every cycle, printing the ``words_per_kcycle``
                      figure (egress words for each 1000 cycles over whole frames in steady state)
-                     and writing the activity for power
+                     and writing the activity for power, and four descrambled words compared byte
+                     for byte with the sent frame. Every run first checks the model's keystream
+                     against the first 20 bytes that ITU-T G.709 gives
 ``acquire``          acquisition at each of the 128 offsets within the bound of section 3.1, OOF,
-                     LOF, MFAS errors and LOM, realignment with corrections in flight, loss of signal
+                     LOF, MFAS errors and LOM, realignment with corrections in flight, loss of
+                     signal, and a one-word slip whose realignment follows the third frame start in
+                     OOF, across which dLOF holds its persistence
 ``defects``          BDI, IAE, BIAE and AIS set and cleared at several persistence settings, STATUS
                      and IRQ_STATUS
 ``tti``              TTI acceptance for match counts 0 and 3, and dTIM with and without
-                     TIM_ENABLE. The ECO's bench adds match count 1, each TIM_MODE with a SAPI, a
-                     DAPI and a two-sided mismatch and a match, mode commits between acceptances
+                     TIM_ENABLE, match count 1, each TIM_MODE with a SAPI, a DAPI and a two-sided
+                     mismatch and a match, mode commits between acceptances
                      with STATUS, IRQ_STATUS, AIS and ``cmp_bdi_out`` checked across them, and a
                      core reset and an hresetn with TIM_MODE nonzero
 ``decoder_limits``   64 corrections a half on distinct words in successive rows with the done at the
@@ -1197,8 +1200,7 @@ Run                  Covers
                      sideband, regenerated FAS, MFAS, TTI and BIP-8
 ``registers``        every register's reset value and access, unmapped addresses, hsize, W1C against
                      a new event, irq, a read behind a write, address phases held by a second
-                     slave's wait states, IDLE and BUSY with hsel high, and in the ECO's bench the
-                     six bits of CONTROL
+                     slave's wait states, IDLE and BUSY with hsel high, and the six bits of CONTROL
 ``reset_core``       core_rst_n alone in mid-traffic after odd and even counts of commits and
                      snapshots and in each cycle of both handshakes, the automatic commit with
                      shadow writes waiting
@@ -1206,7 +1208,8 @@ Run                  Covers
                      handshakes
 ``reset_both``       both resets together in each cycle of both handshakes
 ``low_rate``         OTU1 at 2% valid cycles with long gaps, one isolated correction a row at a low
-                     error rate, loss of signal
+                     error rate, loss of signal, and a decoder that answers at 5% valid cycles from
+                     3 cycles after a row's word 254, before the next row starts
 ===================  ===============================================================================
 
 The three reset runs start from random flop contents, hold each reset for
@@ -1298,7 +1301,7 @@ failing test, and is listed in this section with that reason and the run
 that showed it. Changes to synthesis settings, constraints and the physical
 flow are not RTL changes; they are recorded in ``runs/``.
 
-One RTL change has been made since the freeze:
+The RTL changes since the freeze are listed below.
 
 ``ohp_ahb_regs``, state register of the AHB-Lite data phase
   The register ``state`` carries the attribute ``fsm_encoding = "none"``.
@@ -1310,13 +1313,54 @@ One RTL change has been made since the freeze:
   rtl group passed 6 of 6 items on the placed database of run cts-03, and
   the tree stage needed the fix recorded there.
 
+``ohp_ahb_regs``, ``ohp_core_regs``, ``ohp_mon_tti``, ``ohp_section_monitor``, TIM_MODE
+  CONTROL[5:4] selects the dTIM comparison (section 3.2). Reason: the
+  detection modes of ITU-T G.798, clause 6.2.2.1, for networks that provision
+  only one of SAPI and DAPI. The field is held in registers of its own
+  (``cfg_bus_tim_mode``, ``cfg_tim_mode``), so that ``cfg_bus`` keeps its
+  width and bit positions.
+
+``ohp_descrambler``, feedback taps
+  The keystream feeds back stages 16, 12, 3 and 1 (section 2.2). Reason: the
+  taps were those of the reciprocal polynomial, which removes the sequence
+  FF FF 0F 09 F6 36 in place of FF FF 4E 91 05 D2, so every byte after the
+  first 16 keystream bits was wrong. The reference model shared the fault;
+  its table is now checked against the standard's first 20 bytes.
+
+``ohp_row_buffer``, ``ohp_corr_queue``, acceptance window
+  A row takes its corrections and done from the cycle after its word 254 is
+  written (sections 4 and 5.1). Reason: a decoder that answered before the
+  next row started, as the Interface, section 3.3, allows, lost every
+  correction at low rates, and each counted as a decoder fault.
+
+``ohp_fas_search``, resumed dwell
+  After a failed presync the fresh dwell counts the valid words already in
+  the search pipeline (section 3.1). Reason: the resumed dwell lasted 1,023
+  valid words, so a FAS in the next group's first three words was missed and
+  alignment came a frame late.
+
+``ohp_align_defects``, persistence compares
+  The dLOF and dLOM limit compares are made for the count and state that
+  the current frame or multiframe start leaves behind. Reason: a
+  realignment's frame start one cycle after the flywheel's used a compare
+  made before the previous start, and dLOF was cleared one cycle after it
+  was set.
+
+Each of the last four has a bench case that fails on the RTL before the
+change (section 14).
+
 17 TIM detection mode ECO
 =========================
 
-Release 1.2 adds TIM_MODE (section 3.2 and the Interface, section 6.4) to
-release 1.1 as an ECO on the routed database. The RTL, bench and scripts of
-release 1.1 stay as they are, so that make rebuilds its database from
-commit 92af101's sources, and the change is made on that database.
+TIM_MODE (section 3.2 and the Interface, section 6.4) was first built as an
+ECO on release 1.1's routed database, with the RTL, bench and scripts of
+release 1.1 left as they were. Release 1.2 carries TIM_MODE in ``rtl/`` and
+``tb/`` together with the four changes of section 16, and is laid out by a
+full run of the flow. The ECO stage, its patch and its sign-off
+configuration stay in the tree outside make and CI. They run at commit
+23c8f74, where ``make tim-mode`` applies ``eco/tim_mode.patch`` to release
+1.1's sources and patches the database that make rebuilds from them. This
+section describes that stage.
 
 17.1 Patch
 ----------
