@@ -7,8 +7,8 @@ decoder, applies the decoder's corrections in its own row buffer, monitors the
 SM overhead before and after correction, and sends a regenerated frame to the
 RS encoder. It is one flat ASAP7 block, `ohp`, clocked at 1.125 GHz, with ten
 SRAM macros and an AHB-Lite register file on a 250 MHz fabric clock.
-Release 1.2 adds a TIM detection mode (CONTROL[5:4]) to release 1.1 as an
-ECO on its routed database.
+Release 1.2 adds a TIM detection mode (CONTROL[5:4]) and mends four RTL
+defects, and is laid out by a full run of the flow.
 
 ![Placed layout of ohp, coloured by unit](doc/images/ohp_place.png)
 
@@ -57,51 +57,36 @@ round, and the two rows were left out again. Commit 4ee9fb2 returns the
 tree script to release 1.1's, so that the RTL, scripts, constraints and
 skew schedule that build the base database are those of 92af101.
 
-### Release 1.2: TIM detection mode as an ECO
+### Release 1.2: TIM detection mode and four mends
 
-Release 1.2 adds TIM_MODE (CONTROL[5:4], Interface, section 6.4) to
-release 1.1 as an ECO on its routed database (specification, section 17).
-`rtl/`, `tb/` and the scripts that build the base are release 1.1's, and
-`make signoff` rebuilds the base from them. `eco/tim_mode.patch` changes
-the RTL and the bench in a copy under `build/tim_mode/src`, and `make
-tim-mode` resynthesizes that copy, proves the patch's seven registers
-against it, places the new cells with every start cell locked, repairs,
-routes the changed nets and runs release 1.1's repair rounds.
-`signoff/ohp_tim_mode.toml` signs the ECO off with the same locked limits,
-a [frozen] table against release 1.1's `7_eco.odb` and its own targets.
+Release 1.2 carries in `rtl/` and `tb/` the TIM_MODE field (CONTROL[5:4],
+Interface, section 6.4) and four mends (specification, section 16):
 
-The release run of 1.2, `make signoff` from a fresh clone at the release
-commit with base and ECO together, has not been made. The development
-runs tim-mode-01 to 07 ran the stage on candidate-02's database, which is
-release 1.1's as make rebuilds it. Run tim-mode-07 (commit 2506547 with the
-rounds of commit 012792b) gives the figures below. Its sign-off ran on the
-patch's routed database before the repair rounds (`6_final` of its work
-folder), since the rounds' route was still running at this commit.
+* the descrambler's feedback taps, which were those of the reciprocal of
+  the G.709 polynomial;
+* the acceptance window of corrections, which now opens in the cycle after
+  a row's word 254 is written, so that a decoder may answer before the next
+  row starts;
+* the dwell that resumes after a failed presync, which now counts the words
+  already in the search pipeline;
+* the dLOF and dLOM persistence compares, which are now made for the count
+  that the current frame start leaves behind.
 
-![ECO layout with its new cells marked](doc/images/ohp_tim_mode.png)
+Each mend has a test that fails on the RTL before it: three in the bench
+(`workload`, `low_rate`, `acquire`) and one in a bench of its own at
+`POSITIONS` = 32 (`make dwell-check`), since the sign-off bench runs the
+block as built.
 
-The picture shows the routed patch of run tim-mode-07 (`6_final` of its
-work folder) coloured by unit, with the 212 cells that release 1.1's
-database lacks drawn as black squares (`scripts/layout_picture.py` with the
-start database's instance table, as `make picture-tim-mode` draws the final
-one). The TTI comparison's new gates lie beside the section monitor's
-accept bank in the south centre, and the read multiplexer's beside the AHB
-register file.
-
-| Figure | tim-mode-07 (ECO) | release 1.1 |
-|---|---|---|
-| Sign-off (`signoff run` on `6_final`) | 27 groups pass; electrical (5 pins of 2 nets at 190 ps against 160, sized and buffered by the first round), goals (`nets_rerouted`) and record (no ECO row recorded yet) fail | 28 groups pass (candidate-02) |
-| Equivalence, RTL comparison, frozen | equiv 6 of 6 against the resynthesized netlist, rtl 6 of 6 against the patched RTL; frozen 7 of 7 | equiv and rtl 6 of 6 |
-| ECO targets (goals) | cells_added 212 (at most 220), cells_removed 191 (191), cells_moved 0 (0), nets_rerouted 1,339 (1,330: missed) |  |
-| Setup, every mode | func +60.7 ps SS, +122.9 TT, +157.7 FF; shift and capture +505.3, +603.0, +655.4 | +60.1, +123.7, +157.8; +506.9, +604.6, +656.4 |
-| Hold, every mode | func +28.1 ps SS, +14.6 TT, +6.4 FF; shift and capture +24.4, +14.6, +6.4 | +27.7, +14.4, +6.9; +24.5, +14.4, +6.9 |
-| Clock tree (own check) | core_clk insertion 316.0 ps, skew 61.8 ps; hclk skew 23.9 ps; offsets within 9.0 ps | 315.9, 61.5, 24.2, 9.1 |
-| Hold buffers, SLVT | 3,037 (3.41%); SLVT 3.4% | 3,027 (3.40%); 3.4% |
-| DRC, LVS, routing | 0, 0, 0 | the same |
-| Static IR drop, power at TT | 1.55% VDD; 81.55 mW | 1.55%; 81.55 mW |
-| Scan shift simulation | 8 chains, chain 0 1,107 and chain 7 970 flops, no error | 1,105/1,106 and 968 |
-| Four-state reset simulation | no unknown control output in 400 cycles | the same |
-| Bench, coverage, mutants (patched RTL) | 17 of 17; 99.5% lines, 98.5% branches; 29 of 30, 19 of 20 | the same on release 1.1's RTL |
+TIM_MODE was first made as an ECO on release 1.1's routed database. That
+stage (`flow/tim_mode.sh`, `flow/tim_mode.tcl`, `flow/eco_patch.py`,
+`flow/eco_neighbours.py`, `eco/`, `signoff/ohp_tim_mode.toml`) stays in the
+tree outside make and CI. It runs at commit 23c8f74 (`make tim-mode`, then
+`make signoff`), where `rtl/` and `tb/` are release 1.1's and the patch
+applies to a copy. Its last run, tim-mode-07, signed off the routed patch
+before its repair rounds with 27 groups passing and three items missed:
+slew at SS on two reused nets (190 ps against 160), `nets_rerouted` at 1,339
+against 1,330, and the record. These stand in `signoff/pending` under
+`ohp_tim_mode` (runs/tim-mode-07.rst).
 
 ![Routed layout, M4 to M7](doc/images/ohp_route.png)
 
@@ -229,19 +214,15 @@ all eight passing.
 | `make eco` | rounds of repair in the `func`, `shift` and `capture` modes, each followed by an incremental route of the nets it changed, fill and extraction, until a round changes nothing: `7_eco.odb`, the hand-off layout (`ECO_ROUTE=full` routes every signal net again instead) |
 | `make views` | hand-off views from `7_eco`: LEF, Liberty at SS, TT and FF, netlist, SPEF, an SDC for each mode and corner with every port delay as a number, the realized skew schedule, clock figures and a manifest (`VIEWS_RUN` names the run) |
 | `make views-readback` | the hand-off SDC read back in plain OpenSTA and compared with the last sign-off run |
-| `make signoff` | the base's sign-off (`make signoff-base`: the views, the whole `signoff` run, the views read-back, `make own-checks` and `make own-checks-bad`) beside the ECO stage and its sign-off (`make signoff-tim-mode`); `SIGNOFF_ARGS=--record` also renews `runs/signoff.csv` |
+| `make signoff` | the views, the whole `signoff` run, the views read-back, `make own-checks` and `make own-checks-bad`; `SIGNOFF_ARGS=--record` also renews `runs/signoff.csv` |
 | `make own-checks` | clock tree, cells, scan shift and four-state reset checks on `7_eco` |
 | `make own-checks-bad` | the same checks on their bad inputs, each of which must fail |
+| `make dwell-check`, `make dwell-check-bad` | the resumed-dwell bench at `POSITIONS` = 32 on `rtl/`, and on a copy with the dwell held during presync, which must fail |
 | `make picture`, `make picture-route` | placement coloured by unit (`PICTURE_DB`, `3_place.odb` unless set), and M4 to M7 of the hand-off GDS |
-| `make tim-mode-src` | release 1.1's `rtl/` and `tb/` copied to `build/tim_mode/src` with `eco/tim_mode.patch` applied |
-| `make tim-mode` | the TIM_MODE ECO on `build/ohp/7_eco.odb`: resynthesis, patch, placement of the new cells, repair, incremental route and the base's ECO rounds: `build/tim_mode/7_eco.odb` (specification, section 17) |
-| `make signoff-tim-mode` | the ECO's views, `signoff run signoff/ohp_tim_mode.toml`, its read-back and own checks, run in the ECO's work folder |
-| `make picture-tim-mode` | the ECO's layout coloured by unit, with the cells that release 1.1's lacks marked |
 | `make ci` | the landing checks |
 
 Every stage writes its database and log under `build/ohp`, and a later stage
-starts from the database of the one before. The ECO writes under
-`build/tim_mode`. `build/` is a working folder and
+starts from the database of the one before. `build/` is a working folder and
 is never committed. Every result can be rebuilt from the committed files.
 
 ## Contents
@@ -250,7 +231,7 @@ is never committed. Every result can be rebuilt from the committed files.
 |---|---|
 | `rtl/` | SystemVerilog, one module a file |
 | `tb/` | reference model, testbench, four-state bench, own SRAM models |
-| `eco/` | the TIM_MODE patch of `rtl/` and `tb/`, and the design file of the patched copy |
+| `eco/` | the TIM_MODE patch of release 1.1's `rtl/` and `tb/` and the design file of the patched copy, used at commit 23c8f74 only |
 | `constraints/` | SDC for the `func`, `shift` and `capture` modes |
 | `flow/` | Yosys and OpenROAD scripts, one a stage, and the skew schedule |
 | `scripts/` | the project's own checks |
