@@ -183,6 +183,20 @@ own-checks-bad: $(BUILD)/7_eco.odb
 	! XCHECK_PLUSARGS=+no_core_reset XCHECK_WORK=$(BAD)/xcheck bash scripts/xcheck_reset.sh > $(BAD)/xcheck_reset.log 2>&1
 	grep '^XCHECK FAIL' $(BAD)/xcheck_reset.log
 
+# Aligner dwell after a failed presync, in a bench of its own at
+# POSITIONS = 32, since the sign-off bench has a single offset group. The
+# held dwell from tests/cases must take the real FAS a frame late.
+.PHONY: dwell-check dwell-check-bad
+
+dwell-check:
+	bash scripts/dwell_check.sh
+
+dwell-check-bad:
+	@mkdir -p $(BAD)
+	! DWELL_PATCH=tests/cases/fas_search_held_dwell.patch DWELL_WORK=$(BAD)/dwell \
+	  bash scripts/dwell_check.sh > $(BAD)/dwell_check.log 2>&1
+	grep '^DWELL FAIL real FAS at q + 2041,' $(BAD)/dwell_check.log
+
 # The own checks run beside the signoff command, into their own logs. All
 # run to the end, and any one failing fails the target.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.

@@ -30,6 +30,8 @@ step() {
 
 step function signoff run signoff/ohp.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci/function
 step xcheck bash scripts/xcheck_reset.sh
+step dwell make dwell-check
+step dwell-bad make dwell-check-bad
 
 # ----------------------------------------------------------------------------
 # Flow through placement, early sign-off, floorplan targets
