@@ -1216,7 +1216,7 @@ The three reset runs start from random flop contents, hold each reset for
 exactly its minimum length, and make an access in the first cycle after it
 ends.
 
-Two more simulations cover reset and scan:
+Three more simulations cover reset, scan and the aligner's dwell:
 
 * A short four-state simulation in Icarus (``scripts/xcheck_reset.sh``)
   starts with every flop unknown, applies both resets at their minimum
@@ -1230,6 +1230,13 @@ Two more simulations cover reset and scan:
   ``scan_mode`` and ``scan_en`` high, and fails on any bit that arrives
   wrong or unknown at ``scan_out``. With ``SCAN_BREAK`` set it cuts one
   chain in the middle and must fail.
+* A bench of the frame aligner at ``POSITIONS`` = 32 in Icarus
+  (``scripts/dwell_check.sh``) puts a false FAS of group 0 at word *q* and
+  the real FAS of group 1 at *q* + 2040 to *q* + 2044, and checks the word
+  of IF against section 3.1 (*q* + 3061 for a FAS at *q* + 2041). The
+  sign-off bench runs the block as built, with one offset group, where the
+  dwell never moves the search. With the dwell held during presync
+  (``tests/cases/fas_search_held_dwell.patch``) it must fail.
 
 Sign-off runs the testbench on the RTL and the netlists with coverage and
 mutants, and checks equivalence, clock-domain crossings, timing, the
