@@ -1183,8 +1183,8 @@ Run                  Covers
                      against the first 20 bytes that ITU-T G.709 gives
 ``acquire``          acquisition at each of the 128 offsets within the bound of section 3.1, OOF,
                      LOF, MFAS errors and LOM, realignment with corrections in flight, loss of
-                     signal, and a one-word slip whose realignment follows the third frame start in
-                     OOF, across which dLOF holds its persistence
+                     signal, and one-word slips whose realignment follows the third frame start in
+                     OOF, across which dLOF and dLOM hold their persistence
 ``defects``          BDI, IAE, BIAE and AIS set and cleared at several persistence settings, STATUS
                      and IRQ_STATUS
 ``tti``              TTI acceptance for match counts 0 and 3, and dTIM with and without
