@@ -192,15 +192,15 @@ make ci
 
 This is what `.ci/run` calls on every landing. It runs `signoff run
 signoff/ohp.toml --only lock,design,bench,mutants,coverage`, the four-state
-reset simulation (`scripts/xcheck_reset.sh`), the flow through placement
-(`make ci-place`), `signoff run --early` on the placed database, the
-floorplan and scan check (`scripts/check_floorplan.py`), the same check on a
-copy with two banks re-entered in chain 0 (`tests/cases/damage_bank.tcl`),
-which must fail, the ECO's lock, design, bench, mutants and coverage on the
-patched copy (`make tim-mode-src`, beside the flow steps), and the document
-check, and prints a closing line with the counts passed and failed. On a
-clean clone of commit 2506547 with an empty HOME it took about 23 minutes,
-all eight passing.
+reset simulation (`scripts/xcheck_reset.sh`), the resumed-dwell bench and
+its bad input (`make dwell-check`, `make dwell-check-bad`), the flow through
+placement (`make ci-place`), `signoff run --early` on the placed database,
+the floorplan and scan check (`scripts/check_floorplan.py`), the same check
+on a copy with two banks re-entered in chain 0
+(`tests/cases/damage_bank.tcl`), which must fail, and the document check,
+and prints a closing line with the counts passed and failed. On a clean
+clone of commit e658c9e with an empty HOME it took 17 minutes, all nine
+passing, beside a layout run.
 
 ## Building
 
