@@ -15,7 +15,7 @@ RTL                                Bench                        Failing runs
 45629d5, before any mend           0 of 12 runs                 all twelve
 b7b8024, descrambler mended        15 of 17 items               acquire, low_rate
 3cf7f70, acceptance window too     16 of 17 items               acquire
-2681281, all four mended           17 of 17 items               none
+4720b0d, all four mended           17 of 17 items               none
 =================================  ===========================  ===========
 
 The lines that each test printed on the RTL before its mend are given
@@ -55,6 +55,8 @@ Resumed dwell (``make dwell-check-bad``)::
 Three of the five cases fail on the held dwell (FAS at *q* + 2041 to
 *q* + 2043), and the two boundary cases pass on both.
 
-On commit 2681281 the mutant draw caught 29 of 30 and 19 of 20, with the
-two survivors of run bench-01, and coverage was 99.4% of lines and 98.4% of
-branches. The slowest of the twelve runs took 11.2 s.
+On commit 4720b0d, ``signoff run signoff/ohp.toml --only
+lock,design,bench,mutants,coverage -j 4`` passed all five groups. The mutant
+draw caught 29 of 30 and 19 of 20, with the two survivors of run bench-01,
+and coverage was 99.4% of lines and 98.3% of branches. The twelve runs took
+25.7 s of simulation together.
