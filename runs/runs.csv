@@ -36,4 +36,4 @@ tim-mode-04,9d1a2f7 + fixes of tim-mode-03 (see record),TIM_MODE ECO: every star
 tim-mode-05,as tim-mode-04 with only the drivers of changed nets dont_touch,TIM_MODE ECO: stopped in the first repair session,,,,,,,,,,RSZ-3009 again on the accept bank flop driving the hold path; from tim-mode-06 the flags serve only a slew repair in the placement step and are cleared before the repair sessions
 tim-mode-06,2849fdc,TIM_MODE ECO: slew repair of the changed nets in the placement step; logic checks on the repaired database; stopped in route,,,+6.0 FF (repair session),,,,,,,frozen passes (0 moved); equiv and rtl fail on hrdata[4]: a TTI word gate enable shared the signature of a cone net; ambiguous signatures not reused and the registers proved by SAT from run tim-mode-07
 tim-mode-07,2506547 (rounds: 012792b),TIM_MODE ECO on candidate-02's 7_eco: proved patch and route; sign-off of the routed patch before its rounds,60.7,0,+6.4 FF func/shift/capture,,0,42400,,6499.9,61.4,SIGNOFF FAIL 27 passed: electrical (5 pins of 2 nets at 190 ps; round 1 sizes them) goals (nets_rerouted 1339 against 1330) record (no ECO row yet); equiv frozen drc lvs pass; 212 added 191 removed 0 moved; eco.sh round 1 stopped on RSZ-0074 and the rounds run as later rounds from 012792b
-bench-02,4720b0d,bench on the RTL before each mend,,,,,,,,,,45629d5 fails all 12 runs (descrambler); b7b8024 fails acquire and low_rate; 3cf7f70 fails acquire; 2681281 passes 17 of 17; dwell bench fails 3 of 5 on the held dwell
+bench-02,4720b0d,bench on the RTL before each mend,,,,,,,,,,45629d5 fails all 12 runs (descrambler); b7b8024 fails acquire and low_rate; 3cf7f70 fails acquire; 4720b0d passes 17 of 17; dwell bench fails 3 of 5 on the held dwell
