@@ -480,61 +480,36 @@ The integrator must:
 13 Release 1.2
 ==============
 
-Release 1.2 adds TIM_MODE (Interface, section 6.4) as an ECO on the routed
-database of release 1.1. No port, clock, memory or other register changes,
-and the constraints are release 1.1's. The release run of 1.2 has not been
-made, so the hand-off set of section 11 is still release 1.1's, and the
-figures below come from the development run tim-mode-07 on the database of
-run candidate-02, signed off before its repair rounds (Dietikon-OHP
-Specification, section 17).
-
-13.1 What changes for the chip
-------------------------------
+Release 1.2 adds TIM_MODE (Interface, section 6.4) and mends four RTL
+defects (Dietikon-OHP Specification, section 16), and is laid out by a full
+run of the flow, run candidate-04. No port, clock, memory or constraint
+changes.
 
 The items below change for chip integration with release 1.2.
 
 =====================  ======================================================================
 Item                   Change
 =====================  ======================================================================
-Register map           CONTROL[5:4] is TIM_MODE. Software that wrote CONTROL with bits 5:4
-                       set now selects a detection mode; reset value and mode 0 behave as
-                       release 1.1.
-Scan chains            chain 0 has 1,107 flops and chain 7 has 970, two more each, so the
-                       test patterns must be generated again. A shift of 1,107 cycles
-                       loads every chain.
-LEF                    to be compared with release 1.1's when the release run writes it; the
-                       ECO moves no pin and no start cell, and places its 200 cells inside
-                       the core.
-Liberty                to be regenerated from the ECO's layout; the clock-to-output of
-                       ``hrdata[5:4]`` and the setup of the AHB inputs into the new shadow
-                       bits change.
-Netlist, SPEF, GDS     replaced by the ECO's.
-SDC                    unchanged.
+Register map           CONTROL[5:4] is TIM_MODE. Its reset value 0 compares SAPI and DAPI as
+                       release 1.1 did.
+Line data              The descrambler removes the keystream of ITU-T G.709, clause 11.2.
+                       Release 1.1 removed that of the reciprocal polynomial, so from a
+                       standard source every byte after the first 16 keystream bits of
+                       ``dec_raw_data`` and ``tx_data`` was wrong. Chip tests that expect
+                       release 1.1's output must be regenerated.
+Decoder                Corrections and dones are taken from the cycle after a row's word
+                       254 is written, so a decoder may answer before the next row starts
+                       (section 9.1). The contract is unchanged.
+Aligner                A FAS in the next group's first three words after a failed presync is
+                       taken, and dLOF and dLOM keep their persistence across a frame that a
+                       realignment cuts short.
+Scan chains            SCAN_PLACEHOLDER
+LEF                    unchanged in outline, pins and supply straps. The 568 signal pins, the
+                       ten macros and the 32 M7 straps of run candidate-04 equal those of
+                       release 1.1 rebuilt from commit 92af101 to its power grid, one by
+                       one.
+Liberty                regenerated from the new layout.
+Netlist, SPEF, GDS     replaced by those of run candidate-04.
+SDC                    the hand-off constraints are written again from the new layout; the
+                       project's constraints are unchanged.
 =====================  ======================================================================
-
-13.2 Figures of the development run
------------------------------------
-
-The figures of run tim-mode-07 on the patch's routed database are listed
-below beside release 1.1's (run candidate-02).
-
-========================  =========================  =========================
-Figure                    tim-mode-07                candidate-02
-========================  =========================  =========================
-func setup at SS, TT, FF  +60.7, +122.9, +157.7 ps   +60.1, +123.7, +157.8 ps
-func hold at SS, TT, FF   +28.1, +14.6, +6.4 ps      +27.7, +14.4, +6.9 ps
-shift and capture setup   +505.3, +603.0, +655.4 ps  +506.9, +604.6, +656.4 ps
-shift and capture hold    +24.4, +14.6, +6.4 ps      +24.5, +14.4, +6.9 ps
-core_clk insertion, skew  316.0 ps, 61.8 ps          315.9 ps, 61.5 ps
-hclk skew                 23.9 ps                    24.2 ps
-Port-register skew at SS  24.0 ps                    24.0 ps
-Static IR drop, VDD       1.55%                      1.55%
-Power at TT               81.55 mW                   81.55 mW
-Cells placed, cell area   42,400, 6,499.9 um2        42,379, 6,496.5 um2
-Scan flops                8,572                      8,568
-========================  =========================  =========================
-
-Two nets (``_30575_`` and an output of ``tti_accepted[29]``) reached 190 ps
-of slew at SS against 160 ps on this database. The first repair round sizes
-their drivers up in place and buffers them, and its route was not finished
-when these notes were written. The release run gives the final figures.

@@ -71,7 +71,15 @@ The ingress carries the frame-synchronous scrambling of ITU-T G.709, clause
 11.2. The keystream comes from the generator 1 + x + x^3 + x^12 + x^16, which
 is set to all ones at the most significant bit of the MFAS byte (row 0, word
 0, byte 6) and advances one step a line bit through the last bit of row 3,
-word 254. The six FAS bytes are not scrambled. The aligner removes the
+word 254. Each new register bit is s[n] = s[n-1] + s[n-3] + s[n-12] +
+s[n-16], modulo 2, and the data are added to the output of the x^16 stage,
+so the keystream from the MFAS byte on begins with the 20 bytes below.
+
+::
+
+  FF FF 4E 91 05 D2 13 1F 77 E7 41 25 51 80 7B 4B 31 67 71 CE
+
+The six FAS bytes are not scrambled. The aligner removes the
 scrambling after its barrel shifter, so the raw-row stream to the decoder,
 the row buffer and the egress carry unscrambled data. The encoder adds parity
 and scrambles again.
