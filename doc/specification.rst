@@ -1118,6 +1118,15 @@ budget is counted from the mean core_clk arrival at the block's registers,
 since the neighbours share the clock and the chip balances their arrival to
 the block's.
 
+The port registers of each clock must lie within 5% of its period of their
+mean arrival, 44.4 ps on core_clk at every corner. The tree builder can
+feed a far corner's leaves through one long-wire buffer, which leaves every
+register there late (run candidate-04: 48.3 ps at SS). After the ECO rounds
+converge, one more round moves each core_clk leaf whose port registers
+arrive more than 30 ps after the mean onto the nearest net of the same tree
+that brings it within 30 ps, and then repairs and routes as the other
+rounds do (``flow/port_clock.tcl``).
+
 Placed timing at SS with scan flops, clock gates, OCV and uncertainty must
 come within 5% of the period (44 ps of negative slack) before the flow goes
 on to the clock tree. Longer paths are fixed in the RTL. Run place-01
