@@ -12,7 +12,7 @@ defects, and is laid out by a full run of the flow.
 
 ![Placed layout of ohp, coloured by unit](doc/images/ohp_place.png)
 
-The picture shows the placed database of run candidate-01 (`3_place.odb`,
+The picture shows the placed database of run candidate-04 (`3_place.odb`,
 `make picture`). A register takes its unit from its name, and a logic cell
 takes the unit of most of the registers that its output reaches, or else of
 those that drive it. The eight row-buffer macros stand as four facing pairs
