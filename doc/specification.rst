@@ -1121,11 +1121,13 @@ the block's.
 The port registers of each clock must lie within 5% of its period of their
 mean arrival, 44.4 ps on core_clk at every corner. The tree builder can
 feed a far corner's leaves through one long-wire buffer, which leaves every
-register there late (run candidate-04: 48.3 ps at SS). After the ECO rounds
-converge, one more round moves each core_clk leaf whose port registers
-arrive more than 30 ps after the mean onto the nearest net of the same tree
-that brings it within 30 ps, and then repairs and routes as the other
-rounds do (``flow/port_clock.tcl``).
+register there late. In run candidate-04 the capture registers of
+``dec_corr_uncorr`` sat in the north-east corner, about 45 um from their
+pins, on such a leaf, and five of them lay 48.3 ps after the mean at SS.
+The hold repair then buffers their port paths for the late clock, so a
+leaf has to be moved before the first hold repair, in the tree stage. A
+move in the ECO rounds, after that repair, cost the port path 137 ps of
+setup (runs/candidate-04.rst).
 
 Placed timing at SS with scan flops, clock gates, OCV and uncertainty must
 come within 5% of the period (44 ps of negative slack) before the flow goes

@@ -15,7 +15,7 @@ mkdir -p "$logs"
 # before, so only the new wires of its own few changes are estimated.
 first_margin=${ECO_FIRST_MARGIN:-8}
 later_margin=${ECO_LATER_MARGIN:-6}
-rounds=${ECO_ROUNDS:-4}
+rounds=${ECO_ROUNDS:-3}
 
 session() {
     local log=$1
@@ -34,7 +34,6 @@ session() {
 database=$build/6_final.odb
 parasitics=$build/6_final.spef
 round=1
-port_clock=0
 while true; do
     margin=$later_margin
     estimate=placement
@@ -54,22 +53,14 @@ while true; do
             spef=$stem.spef
         fi
         session "$logs/7_${round}_$mode.log" env ECO_MODE=$mode ECO_HOLD_MARGIN=$margin ECO_ESTIMATE=$estimate \
-            ECO_IN="$input" ECO_SPEF="$spef" ${nets:+ECO_NETS_IN="$nets"} ECO_PORT_CLOCK=$port_clock \
+            ECO_IN="$input" ECO_SPEF="$spef" ${nets:+ECO_NETS_IN="$nets"} \
             ECO_OUT="$stem.odb" ECO_NETS_OUT="$stem.nets" $openroad flow/eco_repair.tcl
         input=$stem.odb
         nets=$stem.nets
     done
 
-    # Converged: the round found nothing to change in any mode. One more
-    # round then moves late port-register leaves up the tree before its
-    # repair (flow/port_clock.tcl), and routes what that changes.
+    # Converged: the round found nothing to change in any mode
     if [ ! -s "$nets" ]; then
-        if [ "$port_clock" -eq 0 ]; then
-            echo "eco: round $round changed nothing, port-register leaves next"
-            port_clock=1
-            round=$((round + 1))
-            continue
-        fi
         echo "eco: round $round changed nothing, $database is final"
         break
     fi

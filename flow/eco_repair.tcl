@@ -15,9 +15,6 @@
 #                    session
 #   ECO_ESTIMATE     global_routing or placement: the wire model of the nets
 #                    that the repair changes
-#   ECO_PORT_CLOCK   1 in the round after the others converged: late
-#                    port-register leaves are moved up the tree first
-#                    (flow/port_clock.tcl)
 #
 # OpenSTA holds one mode a session, so each mode is repaired in a session of
 # its own and the routing session routes the changes of all three.
@@ -142,13 +139,6 @@ proc legalize_changes {} {
         puts "ECO: legalization with unchanged cells locked failed, every cell may move"
         detailed_placement
     }
-}
-
-# Late port-register leaves move before the parasitics are set up, so that
-# the moved nets are estimated with the others (estimated one by one, they
-# stopped repair_design with EST-0104)
-if {$mode eq "func" && [info exists ::env(ECO_PORT_CLOCK)] && $::env(ECO_PORT_CLOCK)} {
-    source flow/port_clock.tcl
 }
 
 # ----------------------------------------------------------------------------

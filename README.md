@@ -211,7 +211,7 @@ passing, beside a layout run.
 | `make place` | scan replacement, global placement, chain stitching by clock-gate bank, detailed placement: `3_place.odb` |
 | `make cts` | clock trees, skew schedule and hold repair (`4_1_cts.odb`), then the delay buffer on the hclk mux's `scan_clk` input: `4_cts.odb` |
 | `make groute`, `make route`, `make finish` | global and detailed routing, fill, SPEF and GDS: `6_final.odb` |
-| `make eco` | rounds of repair in the `func`, `shift` and `capture` modes, each followed by an incremental route of the nets it changed, fill and extraction, until a round changes nothing, then a round that first moves late port-register leaves up the tree: `7_eco.odb`, the hand-off layout (`ECO_ROUTE=full` routes every signal net again instead) |
+| `make eco` | rounds of repair in the `func`, `shift` and `capture` modes, each followed by an incremental route of the nets it changed, fill and extraction, until a round changes nothing: `7_eco.odb`, the hand-off layout (`ECO_ROUTE=full` routes every signal net again instead) |
 | `make views` | hand-off views from `7_eco`: LEF, Liberty at SS, TT and FF, netlist, SPEF, an SDC for each mode and corner with every port delay as a number, the realized skew schedule, clock figures and a manifest (`VIEWS_RUN` names the run) |
 | `make views-readback` | the hand-off SDC read back in plain OpenSTA and compared with the last sign-off run |
 | `make signoff` | the views, the whole `signoff` run, the views read-back, `make own-checks` and `make own-checks-bad`; `SIGNOFF_ARGS=--record` also renews `runs/signoff.csv` |
