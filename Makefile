@@ -202,13 +202,16 @@ dwell-check-bad:
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
+# The sub-makes take the database as this target has it: without the -o,
+# which make does not pass down, own-checks and own-checks-bad rebuilt
+# 7_eco side by side, and one check read the SPEF during the other's copy
 signoff: $(BUILD)/7_eco.odb views
 	@mkdir -p $(LOGS)
 	status=0; \
-	$(MAKE) own-checks > $(LOGS)/own_checks.log 2>&1 & own=$$!; \
-	$(MAKE) own-checks-bad > $(LOGS)/own_checks_bad.log 2>&1 & bad=$$!; \
+	$(MAKE) -o $(BUILD)/7_eco.odb own-checks > $(LOGS)/own_checks.log 2>&1 & own=$$!; \
+	$(MAKE) -o $(BUILD)/7_eco.odb own-checks-bad > $(LOGS)/own_checks_bad.log 2>&1 & bad=$$!; \
 	signoff run signoff/ohp.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) views-readback > $(LOGS)/views_readback.log 2>&1 || { echo "views read-back failed, see $(LOGS)/views_readback.log"; status=1; }; \
+	$(MAKE) -o $(BUILD)/7_eco.odb views-readback > $(LOGS)/views_readback.log 2>&1 || { echo "views read-back failed, see $(LOGS)/views_readback.log"; status=1; }; \
 	wait $$own || { echo "own checks failed, see $(LOGS)/own_checks.log"; status=1; }; \
 	wait $$bad || { echo "own checks on bad inputs failed, see $(LOGS)/own_checks_bad.log"; status=1; }; \
 	grep -E '^(PASS|FAIL) ' $(LOGS)/own_checks.log; \

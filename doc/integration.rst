@@ -14,9 +14,10 @@ east, and the companion, the fabric, the clocks and the tester reach it from
 the south.
 
 Each figure below names the run that produced it. The figures of release
-1.1 come from run candidate-02, which signed the release off at commit
-92af101. They were read from its sign-off report, its own checks, its scan
-shift simulation and the views that ``make views`` wrote in that run.
+1.2 come from run candidate-04, the full run of commit 2426f7c's RTL, whose
+sign-off ended with one item open, the port-register skew of core_clk at SS
+(section 2.2). They were read from its sign-off report, its own checks, its
+scan shift simulation and the views that ``make views`` wrote in that run.
 
 2 Clocks
 ========
@@ -26,25 +27,25 @@ shift simulation and the views that ``make views`` wrote in that run.
 
 The block takes three clocks and generates none. The mean arrival of each
 clock at the block's registers, measured from the clock pin with extracted
-parasitics, is given below (run candidate-02).
+parasitics, is given below (run candidate-04).
 
 ============  =========  ==================  =========  =========  =========
 Clock         Frequency  Mode                SS         TT         FF
 ============  =========  ==================  =========  =========  =========
-``core_clk``  1.125 GHz  functional          272.0 ps   208.5 ps   174.0 ps
-``hclk``      250 MHz    functional          244.8 ps   188.1 ps   156.6 ps
-``scan_clk``  100 MHz    shift and capture   314.8 ps   237.3 ps   195.0 ps
+``core_clk``  1.125 GHz  functional          267.5 ps   205.5 ps   171.4 ps
+``hclk``      250 MHz    functional          243.4 ps   187.1 ps   155.8 ps
+``scan_clk``  100 MHz    shift and capture   313.7 ps   236.7 ps   194.4 ps
 ============  =========  ==================  =========  =========  =========
 
-The spread of the arrivals at SS is given below (run candidate-02). The macros
+The spread of the arrivals at SS is given below (run candidate-04). The macros
 of the skew schedule take their clock 50 ps early on purpose, so they fall
 outside the spread of the flops.
 
 ============  ==========================  ============  =============
 Clock         Registers                   Earliest      Latest
 ============  ==========================  ============  =============
-``core_clk``  6,632 flops without offset  254.4 ps      315.9 ps
-``hclk``      1,936 flops                 252.1 ps      276.3 ps
+``core_clk``  6,640 flops without offset  271.9 ps      336.6 ps
+``hclk``      1,938 flops                 250.4 ps      272.3 ps
 ============  ==========================  ============  =============
 
 The core_clk insertion delay is at most 350 ps, scheduled offsets included.
@@ -70,8 +71,11 @@ Clock         Registers to balance against the block's mean arrival
 
 A difference between the chip's arrival and the block's mean comes out of
 the budget of the port on one side and adds to it on the other. The block's
-own port registers lie within 19.8 ps of its mean core_clk arrival at FF
-(run candidate-02). ``hclk`` and ``scan_clk`` are asynchronous to
+own port registers lie within 39.0 ps of its mean core_clk arrival at FF and
+42.2 ps at TT (run candidate-04). At SS five capture registers of
+``dec_corr_uncorr`` lie 48.3 ps after it, against the 44.4 ps allowed, so
+the budget of ``dec_corr_uncorr`` is short by up to 3.9 ps there until the
+next full run moves their leaf (Dietikon-OHP Specification, section 13). ``hclk`` and ``scan_clk`` are asynchronous to
 ``core_clk``, and the chip needs no phase relation between them.
 
 3 Port budgets
@@ -139,7 +143,7 @@ Each interface sits on the edge that faces its neighbour, with its pins in
 bus order, lowest bit first. The pins are 0.24 x 0.024 um on M4 at the
 west and east edges and 0.024 x 0.24 um on M5 at the north and south edges,
 on the 0.048 um track grid. The 568 signal pins are placed as listed below,
-with coordinates from the die's lower left corner (LEF of run candidate-02).
+with coordinates from the die's lower left corner (LEF of run candidate-04).
 
 =====  =====  ==============================================  ====  ========================
 Edge   Layer  Interfaces                                      Pins  Span (um)
@@ -188,7 +192,7 @@ M6       horizontal  0.288       5.40 um   straps
 M7       vertical    0.544       10.80 um  straps and supply pins
 =======  ==========  ==========  ========  ====================================
 
-In the LEF of run candidate-02 the supply pins are 16 VDD and 16 VSS straps
+In the LEF of run candidate-04 the supply pins are 16 VDD and 16 VSS straps
 on M7, each 0.544 um wide and running from y 2.15 to 129.61 um. A VDD strap
 and its VSS neighbour stand 1.18 um apart, centre to centre, and each pair
 repeats every 10.80 um from x 4.16 um. The chip grid on M8 and M9 must land
@@ -200,17 +204,17 @@ on every one of them.
 The block's share of the static drop is 3% of 0.7 V, 21 mV on each rail,
 measured from its M7 pins. The drop of the chip grid above M7 adds to it and
 is the chip's to budget. The figures below come from the power of the
-workload run on the layout of run candidate-02.
+workload run on the layout of run candidate-04.
 
 ========  ===========  =======
 Rail      Worst drop   Share
 ========  ===========  =======
-VDD       10.82 mV     1.55%
-VSS       9.12 mV      1.30%
+VDD       6.24 mV      0.89%
+VSS       5.78 mV      0.83%
 ========  ===========  =======
 
-The power of run candidate-02 was 81.5 mW, of which the macros drew
-63.9 mW, against 81.3 mW and 64.0 mW in run release-1.0. These figures rest
+The power of run candidate-04 was 81.4 mW, of which the macros drew
+63.9 mW, against 81.5 mW and 63.9 mW in run candidate-02 (release 1.1). These figures rest
 on the macros' typical Liberty, so they and the drop are estimates.
 
 6 Modes
@@ -233,18 +237,18 @@ check. In the shift and capture modes one clock drives both trees, so those
 paths are ordinary paths of ``scan_clk`` and are timed for setup and hold.
 The flops take their scan input in shift and their D input in capture.
 
-Run candidate-02 timed the three modes at SS, TT and FF with extracted
+Run candidate-04 timed the three modes at SS, TT and FF with extracted
 parasitics and 5% OCV. The worst slack of each mode is listed below.
 
 =============  ==========  ==========  ==========
 Check          SS          TT          FF
 =============  ==========  ==========  ==========
-func setup     +60.1 ps    +123.7 ps   +157.8 ps
-func hold      +27.7 ps    +14.4 ps    +6.9 ps
-shift setup    +506.9 ps   +604.6 ps   +656.4 ps
-shift hold     +24.5 ps    +14.4 ps    +6.9 ps
-capture setup  +506.9 ps   +604.6 ps   +656.4 ps
-capture hold   +24.5 ps    +14.4 ps    +6.9 ps
+func setup     +36.1 ps    +117.2 ps   +162.9 ps
+func hold      +27.7 ps    +14.8 ps    +7.1 ps
+shift setup    +509.0 ps   +605.8 ps   +655.1 ps
+shift hold     +24.7 ps    +14.8 ps    +7.1 ps
+capture setup  +509.0 ps   +605.8 ps   +655.1 ps
+capture hold   +24.7 ps    +14.8 ps    +7.1 ps
 =============  ==========  ==========  ==========
 
 The worst paths of the shift and capture modes are the same, so their
@@ -253,28 +257,28 @@ figures are equal.
 7 Scan chains
 =============
 
-The block is full scan with 8,568 scan flops (``SDFHx1``) on eight chains,
+The block is full scan with 8,578 scan flops (``SDFHx1``) on eight chains,
 each ordered by clock-gate bank (Dietikon-OHP Specification, section 12).
 Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``, and no chain crosses
 between the two clock domains. The chain lengths are listed below (run
-candidate-02).
+candidate-04).
 
 =========  ============  ======
 Chain      Domain        Flops
 =========  ============  ======
-0          ``core_clk``  1,105
-1          ``core_clk``  1,105
-2          ``core_clk``  1,106
-3          ``core_clk``  1,105
-4          ``core_clk``  1,105
-5          ``core_clk``  1,106
-6          ``hclk``      968
-7          ``hclk``      968
+0          ``core_clk``  1,106
+1          ``core_clk``  1,107
+2          ``core_clk``  1,107
+3          ``core_clk``  1,106
+4          ``core_clk``  1,107
+5          ``core_clk``  1,107
+6          ``hclk``      969
+7          ``hclk``      969
 =========  ============  ======
 
-A shift of 1,106 cycles loads every chain. The chain order is that of the
+A shift of 1,107 cycles loads every chain. The chain order is that of the
 hand-off netlist. Every chain shifted a pseudo-random pattern without error
-in the scan shift simulation of run candidate-02.
+in the scan shift simulation of run candidate-04.
 
 8 Resets
 ========
@@ -390,9 +394,9 @@ The clock-gate cells (``ICGx*``) of the kit's Liberty carry the condition
 ``when : "(ENA) + (!ENA * SE)"`` on their GCLK arc. With ``scan_en`` held at
 1, as in the shift mode, OpenSTA takes that condition as true, drops the
 unconditioned arc and passes no rising edge through any clock gate, without
-a warning. With the Liberty as issued, 5,731 of the 8,588 register clock
+a warning. With the Liberty as issued, 5,734 of the 8,588 register clock
 pins on ``scan_clk`` are then left untimed in the shift mode (run
-candidate-02). To time the shift mode as sign-off does, read the clock-gate
+candidate-04). To time the shift mode as sign-off does, read the clock-gate
 cells from a copy of the sequential Liberty without that condition on the
 GCLK arc, as the read-back does. The functional and capture modes hold
 ``scan_en`` at 0 and are not affected.
@@ -425,36 +429,37 @@ Summary                the block's sign-off figures
 Manifest               the files of the set with their sizes and SHA-256 digests
 =====================  ============================================================
 
-The set was generated by run candidate-02, which ran every stage from a clean
-checkout at commit 92af101 and signed off (release 1.1, with ``--release``).
-The manifest (``ohp_manifest.csv``) records commit 92af101 with local changes
-in the work tree. The only one was ``runs/signoff.csv``, which the sign-off
-run itself had rewritten before the manifest was written. The manifest lists
-the files below, with the SHA-256 digest of each.
+The set was generated by run candidate-04, which ran every stage from a
+clean checkout (section 1). Its sign-off has one open item, so the set is
+not a release. The manifest
+(``ohp_manifest.csv``) records commit c135a68 with local changes in the work
+tree. The only one was ``runs/signoff.csv``, which the sign-off run itself
+had rewritten before the manifest was written. The manifest lists the files
+below, with the SHA-256 digest of each.
 
 ===============  ===========================  ==========
 Deliverable      File                              Bytes
 ===============  ===========================  ==========
-GDS              ``ohp.gds``                  71,059,984
-netlist          ``ohp.v``                     5,442,153
+GDS              ``ohp.gds``                  70,894,618
+netlist          ``ohp.v``                     5,399,777
 LEF abstract     ``ohp.lef``                      89,171
-SPEF             ``ohp.spef``                 69,443,591
-Liberty SS       ``ohp_slow.lib``                494,640
-Liberty TT       ``ohp_typical.lib``             493,585
-Liberty FF       ``ohp_fast.lib``                493,066
-SDC capture SS   ``ohp_capture_slow.sdc``          6,008
-SDC capture TT   ``ohp_capture_typical.sdc``       6,037
-SDC capture FF   ``ohp_capture_fast.sdc``          6,037
-SDC func SS      ``ohp_func_slow.sdc``             9,126
-SDC func TT      ``ohp_func_typical.sdc``          9,134
-SDC func FF      ``ohp_func_fast.sdc``             9,144
-SDC shift SS     ``ohp_shift_slow.sdc``            5,868
-SDC shift TT     ``ohp_shift_typical.sdc``         5,897
-SDC shift FF     ``ohp_shift_fast.sdc``            5,897
-skew table       ``ohp_skew_realized.csv``         2,430
-clock table      ``ohp_clocks.csv``                1,423
+SPEF             ``ohp.spef``                 69,157,429
+Liberty SS       ``ohp_slow.lib``                494,615
+Liberty TT       ``ohp_typical.lib``             493,638
+Liberty FF       ``ohp_fast.lib``                493,083
+SDC capture SS   ``ohp_capture_slow.sdc``          6,026
+SDC capture TT   ``ohp_capture_typical.sdc``       6,049
+SDC capture FF   ``ohp_capture_fast.sdc``          6,011
+SDC func SS      ``ohp_func_slow.sdc``             9,171
+SDC func TT      ``ohp_func_typical.sdc``          9,144
+SDC func FF      ``ohp_func_fast.sdc``             9,147
+SDC shift SS     ``ohp_shift_slow.sdc``            5,886
+SDC shift TT     ``ohp_shift_typical.sdc``         5,909
+SDC shift FF     ``ohp_shift_fast.sdc``            5,871
+skew table       ``ohp_skew_realized.csv``         2,432
+clock table      ``ohp_clocks.csv``                1,489
 read-back table  ``ohp_readback.csv``              1,440
-summary          ``ohp_summary.rst``              10,831
+summary          ``ohp_summary.rst``              11,026
 ===============  ===========================  ==========
 
 12 Integrator's tasks
@@ -503,7 +508,10 @@ Decoder                Corrections and dones are taken from the cycle after a ro
 Aligner                A FAS in the next group's first three words after a failed presync is
                        taken, and dLOF and dLOM keep their persistence across a frame that a
                        realignment cuts short.
-Scan chains            SCAN_PLACEHOLDER
+Scan chains            six core_clk chains of 1,106 or 1,107 flops and two hclk chains of
+                       969 (release 1.1: 1,105 or 1,106 and 968), so the test patterns
+                       must be generated again. A shift of 1,107 cycles loads every
+                       chain.
 LEF                    unchanged in outline, pins and supply straps. The 568 signal pins, the
                        ten macros and the 32 M7 straps of run candidate-04 equal those of
                        release 1.1 rebuilt from commit 92af101 to its power grid, one by

@@ -37,3 +37,5 @@ tim-mode-05,as tim-mode-04 with only the drivers of changed nets dont_touch,TIM_
 tim-mode-06,2849fdc,TIM_MODE ECO: slew repair of the changed nets in the placement step; logic checks on the repaired database; stopped in route,,,+6.0 FF (repair session),,,,,,,frozen passes (0 moved); equiv and rtl fail on hrdata[4]: a TTI word gate enable shared the signature of a cone net; ambiguous signatures not reused and the registers proved by SAT from run tim-mode-07
 tim-mode-07,2506547 (rounds: 012792b),TIM_MODE ECO on candidate-02's 7_eco: proved patch and route; sign-off of the routed patch before its rounds,60.7,0,+6.4 FF func/shift/capture,,0,42400,,6499.9,61.4,SIGNOFF FAIL 27 passed: electrical (5 pins of 2 nets at 190 ps; round 1 sizes them) goals (nets_rerouted 1339 against 1330) record (no ECO row yet); equiv frozen drc lvs pass; 212 added 191 removed 0 moved; eco.sh round 1 stopped on RSZ-0074 and the rounds run as later rounds from 012792b
 bench-02,4720b0d,bench on the RTL before each mend,,,,,,,,,,45629d5 fails all 12 runs (descrambler); b7b8024 fails acquire and low_rate; 3cf7f70 fails acquire; 4720b0d passes 17 of 17; dwell bench fails 3 of 5 on the held dwell
+candidate-04,2426f7c (sign-off at 6a27333),release 1.2 full run: make eco and make signoff --record,36.1,0,+7.1 FF func/shift/capture,0,0,41823,,6468.8,61.2,SIGNOFF FAIL 28 passed: clocks port_skew/func/SS/core_clk 48.3 ps against 44.4 (5 capture registers of dec_corr_uncorr on a leaf fed by a long-wire buffer); hold buffers 2413 (2.72%)
+candidate-04 round 3,e87a066,port-register leaf move as a last ECO round,-100.5,-1284.1,+27.8 SS,,,,,,,stopped: leaf 162 came 9 ps earlier where 20 were expected and round 3's hold repair buffered the dec_corr_uncorr port paths (15 buffers on bit 6); round 4 repair_timing stopped on signal 11; reverted by c135a68

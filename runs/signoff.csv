@@ -1,15 +1,15 @@
 name,figure,value
 ohp,bench_words_per_kcycle,1000
-ohp,cell_area_um2,6496.53
+ohp,cell_area_um2,6468.83
 ohp,core_area_um2,21092.6
 ohp,die_area_um2,22376.8
-ohp,excepted_endpoints,3187
+ohp,excepted_endpoints,3191
 ohp,exceptions,17
-ohp,hold_slack_ns,0.006913
+ohp,hold_slack_ns,0.007053
 ohp,max_delays_ns,4.27778
 ohp,period_ns,0.888889
-ohp,power_mw,81.5463
-ohp,setup_slack_ns,0.060128
-ohp,synth_cells,35614
-ohp,timed_endpoints,54477
-ohp,wire_length_um,339594
+ohp,power_mw,81.424
+ohp,setup_slack_ns,0.036054
+ohp,synth_cells,35758
+ohp,timed_endpoints,54540
+ohp,wire_length_um,336895

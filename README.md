@@ -30,7 +30,7 @@ cells are not drawn.
 |---|---|---|---|
 | 1.0 | e5e11ec | release-1.0 | `SIGNOFF PASS`, 29 groups; `--release` 30 groups |
 | 1.1 | 92af101 | candidate-02 | `SIGNOFF PASS`, 28 groups; `--release` 30 groups |
-| 1.2 | not yet | (release run not made) | the ECO's stage and configuration are in place; development run tim-mode-07 below |
+| 1.2 | not released | candidate-04 | `SIGNOFF OPEN`, 28 groups pass; `clocks` open on the core_clk port-register skew at SS, 48.3 ps against 44.4 |
 
 Release 1.0 is rebuilt by checking out its commit in a fresh clone, `git
 checkout e5e11ec`, and running `make signoff` with an empty build folder
@@ -47,15 +47,15 @@ sign-off. `signoff run signoff/ohp.toml --release -j 8` on that build passed
 from `git checkout 92af101`. The first candidate, candidate-01 at 202d516,
 failed `grid` and `ir` on the `scan_clk` delay buffer's supply pins
 (`runs/candidate-01.rst`), which commit 7ee766a fixes. `runs/signoff.csv`
-holds candidate-02's figures. The RTL is frozen at commit 888b17f
-(specification, section 16).
+held candidate-02's figures until run candidate-04 renewed it. The RTL
+changes since the freeze at commit 888b17f are listed in the specification,
+section 16.
 
 Commit 0de6c95 added the TTI bank offsets to the skew schedule (run
 cts-05). Their run, candidate-03, realized the accept bank's offset 15.6 ps
 off at its worst pin against 15 ps on the routed tree of its first ECO
 round, and the two rows were left out again. Commit 4ee9fb2 returns the
-tree script to release 1.1's, so that the RTL, scripts, constraints and
-skew schedule that build the base database are those of 92af101.
+tree script to release 1.1's.
 
 ### Release 1.2: TIM detection mode and four mends
 
@@ -88,40 +88,65 @@ slew at SS on two reused nets (190 ps against 160), `nets_rerouted` at 1,339
 against 1,330, and the record. These stand in `signoff/pending` under
 `ohp_tim_mode` (runs/tim-mode-07.rst).
 
+Run candidate-04 laid release 1.2 out in a fresh clone with an empty build
+folder: `make eco` at commit 2426f7c, the last change to `rtl/`, in 1 h 56
+min, then `make signoff SIGNOFF_ARGS=--record VIEWS_RUN=candidate-04` after
+commits that touch only the bench, the documents and the dwell check. Its
+sign-off failed one item, the core_clk port-register skew at SS:
+
+```
+fail port_skew/func/SS/core_clk | 0.048286 ns (at most 0.044444),
+u_corr_queue.capture_uncorr[6]$_DFF_P_/CLK at 0.3158, mean 0.2675; 5 of 468 port registers over
+```
+
+The five are capture registers of `dec_corr_uncorr`, placed in the
+north-east corner about 45 um from their pins, on a leaf that the tree
+builder feeds through a long-wire buffer from the south edge. A leaf move
+in the ECO rounds (commit e87a066) brought the leaf only 9 ps earlier and
+cost their port path 137 ps of setup through hold buffers that the round
+had added, so commit c135a68 takes it out again, and the item stands in
+`signoff/pending` until the next full run moves the leaf in the tree stage
+(runs/candidate-04.rst). With that row, the same database signs off as
+`SIGNOFF OPEN` with the other 28 groups passing, at commit c135a68.
+Release 1.2 is therefore not released.
+
 ![Routed layout, M4 to M7](doc/images/ohp_route.png)
 
-The picture shows M4 to M7 of the candidate-01 GDS (`make picture-route`). Candidate-02's wire length differs from it by 11 um of 339.6 mm.
+The picture shows M4 to M7 of run candidate-04's GDS (`make picture-route`), 336.9 mm of wire in all.
 
 ## Targets
 
 The targets of the requirements against what has been measured are listed
-below, for run candidate-02 (commit 92af101) beside run release-1.0.
+below, for run candidate-04 (release 1.2, layout of commit 2426f7c, signed
+off at commit c135a68 with one item open) beside run candidate-02 (release
+1.1, commit 92af101).
 
-| Target | Requirement | candidate-02 | release-1.0 |
+| Target | Requirement | candidate-04 | candidate-02 |
 |---|---|---|---|
-| core_clk setup, extracted, 5% OCV | no negative slack at 888.9 ps | func +60.1 ps SS, +123.7 TT, +157.8 FF; TNS 0 | +54.4, +137.7, +174.3 |
-| Hold, every mode | no negative slack | func +27.8 ps SS, +14.5 TT, +6.9 FF; shift and capture +24.5 SS, +14.5 TT, +6.9 FF | +22.6, +13.4, +6.5 in each |
-| Shift and capture modes (scan_clk) | no negative slack | setup +506.9 ps SS, +604.6 TT, +656.4 FF in both | +521.2, +614.1, +663.9 |
+| core_clk setup, extracted, 5% OCV | no negative slack at 888.9 ps | func +36.1 ps SS, +117.2 TT, +162.9 FF; TNS 0 | +60.1, +123.7, +157.8 |
+| Hold, every mode | no negative slack | func +27.7 ps SS, +14.8 TT, +7.1 FF; shift and capture +24.7 SS, +14.8 TT, +7.1 FF | +27.7, +14.4, +6.9; +24.5, +14.4, +6.9 |
+| Shift and capture modes (scan_clk) | no negative slack | setup +509.0 ps SS, +605.8 TT, +655.1 FF in both | +506.9, +604.6, +656.4 |
+| Port-register skew, core_clk | 44.4 ps (5% of the period) | 48.3 ps at SS (missed, 5 of 468 registers), 42.2 TT, 39.0 FF | 24.0 at SS |
 | Throughput | one word a cycle | 1000 words per 1000 cycles | the same |
 | Acquisition | ceil(128/POSITIONS) + 2 = 3 frames | within 3 frames at every tested offset (bench acquire) | the same |
-| Size | about 49,000 cells (plan) | 35,614 synthesised, 42,379 placed with buffers and ties; POSITIONS = 128 | 35,614, 42,947 |
+| Size | about 49,000 cells (plan) | 35,758 synthesised, 41,823 placed with buffers and ties; POSITIONS = 128 | 35,614, 42,379 |
 | SRAM macros | ten | eight 256x64 and two 256x32 | the same |
-| Outline | 22,400 um2 at most (locked), near 1.3:1 at 54% | 169.83 x 131.76 um die (22,377 um2), 1.289:1; 54.0% at floorplan, 61.3% routed | the same, 61.2% routed |
+| Outline | 22,400 um2 at most (locked), near 1.3:1 at 54% | 169.83 x 131.76 um die (22,377 um2), 1.289:1; 54.1% at floorplan, 61.2% routed | the same, 54.0% and 61.3% |
 | Signal layers | M1 to M7 | M2 to M7 routed | the same |
-| SLVT share | at most 35% of cells | 3.4% (1,422 of 42,353) | 3.3% |
-| Insertion delay, skew | 350 ps, 80 ps | core_clk 315.9 ps with offsets, skew 61.5 ps; hclk skew 24.1 ps (SS, extracted) | 304.1, 42.8, 22.0 |
-| Skew schedule realization | within 15 ps at SS | rowbuf_read within 9.1 ps, queue_read within 4.7 ps | 13.2, 5.9 |
-| Hold buffers | under 8% of cell area (3.0% targeted) | 3.40% (3,027 buffers, 220.7 um2) | 6.78% (6,008) |
-| Data slew, fanout | 160 ps, 32 (specification, section 10.5) | 159.5 ps SS, 130.5 TT, 123.4 FF; fanout 32 | 304, 303, 319 ps and 122 loads with no limit |
-| Clock slew | 60 ps | 48.3 ps at TT | 47.4 |
-| Static IR drop | 3% a rail, with 3.5 mW a 256x64 and 2 mW a 256x32 macro assumed | 1.55% VDD (10.8 mV), 1.30% VSS | 1.25% VDD, 1.19% VSS at 81.3 mW |
-| Power at TT on the workload | reported | 81.55 mW, 32 mW of it assumed macro power (estimate) | 81.28 mW |
+| SLVT share | at most 35% of cells | 3.4% (1,408 of 41,797) | 3.4% |
+| Insertion delay, skew | 350 ps, 80 ps | core_clk 336.6 ps with offsets, skew 64.7 ps; hclk skew 21.8 ps (SS, extracted) | 315.9, 61.5, 24.2 |
+| Skew schedule realization | within 15 ps at SS | rowbuf_read within 10.0 ps, queue_read within 10.8 ps | 9.1, 4.7 |
+| Hold buffers | under 8% of cell area (3.0% targeted) | 2.72% (2,413 buffers, 175.9 um2) | 3.40% (3,027) |
+| Data slew, fanout | 160 ps, 32 (specification, section 10.5) | 157.9 ps SS, 133.4 TT, 130.3 FF; fanout 32 | 159.5, 130.5, 123.4; 32 |
+| Clock slew | 60 ps | 38.6 ps at TT | 48.3 |
+| Static IR drop | 3% a rail, with 3.5 mW a 256x64 and 2 mW a 256x32 macro assumed | 0.89% VDD (6.2 mV), 0.83% VSS | 1.55%, 1.30% |
+| Power at TT on the workload | reported | 81.42 mW, 63.9 mW of it macro power (estimate) | 81.55 mW |
 | Router DRC, antennas, opens | none | 0, 0, 0 | the same |
-| DRC, LVS of the GDS | clean | DRC 0 (258 rules on 48 of 238 windows); LVS 0 opens of 42,515 nets, 0 shorts | the same |
+| DRC, LVS of the GDS | clean | DRC 0 (258 rules on 48 of 238 windows); LVS 0 opens of 41,974 nets, 0 shorts | the same on 42,515 nets |
 | Equivalence, RTL comparison | proved | equiv 6 of 6, rtl 6 of 6 | the same |
-| Scan shift simulation | every chain | 8 chains of 968 to 1,106 flops, no error | 947 to 1,936 flops |
+| Scan shift simulation | every chain | 8 chains of 969 to 1,107 flops, no error | 968 to 1,106 |
 | Four-state reset simulation | no unknown control output | none in 400 cycles | the same |
-| RTL coverage | 90% lines and branches | 99.5% lines, 98.5% branches | the same |
+| RTL coverage | 90% lines and branches | 99.4% lines, 98.3% branches | 99.5%, 98.5% |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; two survivors (runs/bench-01.rst) | the same |
 | Hand-off constraints | readable without the sign-off command | read back within 0.01 ps of sign-off in 9 sessions | the same |
 
@@ -144,27 +169,34 @@ Closed by the work of release 1.1 (run candidate-02 unless named):
 * Release 1.1 signs off from one clean run at its commit, with `--release`
   (run candidate-02).
 
+Closed by the work of release 1.2 (run candidate-04 unless named):
+
+* TIM_MODE is in `rtl/` and `tb/`, and the four RTL mends each have a test
+  that fails on the RTL before it (run bench-02).
+* Hold buffers are 2.72% of the cell area, under the 3.0% targeted.
+* The LEF's 568 signal pins, the ten macros and the 32 M7 supply straps
+  equal release 1.1's, compared one by one with its database rebuilt from
+  commit 92af101 to the power grid.
+
 Open:
 
-* Release 1.2 has no release run yet. It is `make signoff
-  SIGNOFF_ARGS=--record` from a fresh clone at the release commit, base
-  and ECO together, then `--release` for both configurations. Run
-  tim-mode-07 signed off the routed patch before its repair rounds, and
-  three ECO items stand in `signoff/pending`: `nets_rerouted` at 1,339
-  against the 1,330 derived, the two nets over the slew limit that the
-  first round sizes, and the record row that the release run writes.
-* Hold buffers are 3.40% of the cell area against the 3.0% targeted. The
-  input-port class holds 1,093 (714 on `rx_data`), since the `rx_capture`
-  offset never settled and was left out (run cts-04), and the functional
-  class grew to 878, 613 of them on the `accepted_tti` to `snap_tti`
-  snapshot copy between two gated banks (runs/release-1.1.rst). The TTI
-  bank offsets after 92af101 (commit 0de6c95, runs cts-05 and
-  candidate-03) take that class to 257 and all hold buffers to 2.66% after
-  the first ECO round, but on the routed tree the accept bank's worst pin
-  is 15.6 ps past its offset, against 15 ps allowed, and candidate-03 has
-  no sign-off result, so the offsets are left out. The chain behind the
-  gate is chosen on the placement estimate; judging it again after global
-  route is the next step.
+* Release 1.2 is not signed off. The core_clk port-register skew at SS is
+  48.3 ps against 44.4, on five capture registers of `dec_corr_uncorr`
+  (`signoff/pending`). The next full run moves their leaf in the tree stage,
+  before the first hold repair, or holds the capture registers in the north
+  strip beside their pins.
+* Functional setup at SS is +36.1 ps, on the port path of the same
+  registers, where the specification, section 13, expects the north strip.
+* The TIM_MODE ECO at commit 23c8f74 was never signed off after its repair
+  rounds, and its three items stay in `signoff/pending`.
+* The search's hit outputs hold their last value while its clock is gated,
+  and in the first cycle after OOF is declared, before the flush takes
+  effect, the state machine can read them. This was seen only with a
+  scratch stimulus that put a second FAS in the word after the confirmed
+  one, and is not analysed further.
+* The dwell bench runs at full rate and `POSITIONS` = 32 only. The cut-frame
+  cases of dLOF and dLOM accept both outcomes that the specification
+  allows, and only the one where the cut frame counts has been seen.
 * The macros have a typical view only, so their paths, power and IR drop
   are estimates.
 * The DRC deck ran on 48 of the die's 238 windows.
