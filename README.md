@@ -112,7 +112,8 @@ Release 1.2 is therefore not released.
 
 ![Routed layout, M4 to M7](doc/images/ohp_route.png)
 
-The picture shows M4 to M7 of run candidate-04's GDS (`make picture-route`), 336.9 mm of wire in all.
+The picture shows M4 to M7 of run candidate-04's GDS (`make picture-route`),
+336.9 mm of wire in all.
 
 ## Targets
 
