@@ -232,8 +232,8 @@ the floorplan and scan check (`scripts/check_floorplan.py`), the same check
 on a copy with two banks re-entered in chain 0
 (`tests/cases/damage_bank.tcl`), which must fail, and the document check,
 and prints a closing line with the counts passed and failed. On a clean
-clone of commit e658c9e with an empty HOME it took 17 minutes, all nine
-passing, beside a layout run.
+clone of commit eec8406 with an empty HOME it took 14 minutes, all nine
+passing.
 
 ## Building
 
