@@ -1372,8 +1372,8 @@ The RTL changes since the freeze are listed below.
   made before the previous start, and dLOF was cleared one cycle after it
   was set.
 
-Each of the last four has a bench case that fails on the RTL before the
-change (section 14).
+Each of the last four has a test that fails on the RTL before the change
+(section 14 and run bench-02).
 
 17 TIM detection mode ECO
 =========================
