@@ -479,6 +479,110 @@ proc hang_cluster {name iterms candidates target} {
 }
 
 # ----------------------------------------------------------------------------
+# Port registers at their mean
+# ----------------------------------------------------------------------------
+
+# Sign-off holds each clock's port registers within 5% of its period of
+# their mean arrival (specification, section 13). The tree builder can feed
+# a far corner's leaves through one long-wire buffer, and every register on
+# those leaves is then late. Such a port register has to come back before
+# the first hold repair, which would otherwise buffer its port path for the
+# late clock. Port registers further than port_tolerance from their clock's
+# port-register mean are therefore hung as offsets at that mean, and the
+# clusters' settling below keeps them there through the repairs.
+set port_tolerance 25.0
+
+# Registers that a port reaches, or that reach a port, through logic alone.
+# The scan controls are held by case analysis in every mode and the reset
+# reaches only its synchronizer; the clock ports are the trees themselves.
+set port_skip {core_clk hclk scan_clk scan_en scan_mode core_rst_n}
+
+proc is_register {master} {
+    return [regexp {^(SDF|DFF)} [$master getName]]
+}
+
+proc port_register_pins {} {
+    global port_skip
+    set found [dict create]
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getName] in $port_skip || [$bterm getNet] eq "NULL"} continue
+        set forward [expr {[$bterm getIoType] eq "INPUT"}]
+        set queue [list [$bterm getNet]]
+        set seen [dict create]
+        while {[llength $queue] > 0} {
+            set net [lindex $queue 0]
+            set queue [lrange $queue 1 end]
+            if {[dict exists $seen $net]} continue
+            dict set seen $net 1
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[$master isBlock] || [$iterm isOutputSignal] != !$forward} continue
+                if {[is_register $master]} {
+                    dict set found [$inst findITerm CLK] 1
+                    continue
+                }
+                foreach other [$inst getITerms] {
+                    if {[$other getNet] eq "NULL" || [$other getSigType] in {POWER GROUND}} continue
+                    if {$forward ? [$other isOutputSignal] : [$other isInputSignal]} {
+                        lappend queue [$other getNet]
+                    }
+                }
+            }
+        }
+    }
+    return [dict keys $found]
+}
+
+# Port registers by clock, with their mean and their worst distance from it
+proc port_register_spread {pins} {
+    set by_clock [dict create]
+    foreach iterm $pins {
+        if {[$iterm getNet] eq "NULL"} continue
+        dict lappend by_clock [clock_of [$iterm getNet]] $iterm
+    }
+    set spread [dict create]
+    dict for {clock iterms} $by_clock {
+        set sum 0.0
+        foreach iterm $iterms { set sum [expr {$sum + [arrival $iterm]}] }
+        set mean [expr {$sum / [llength $iterms]}]
+        set worst 0.0
+        set worst_pin ""
+        foreach iterm $iterms {
+            set distance [expr {[arrival $iterm] - $mean}]
+            if {abs($distance) > abs($worst)} {
+                set worst $distance
+                set worst_pin [$iterm getName]
+            }
+        }
+        dict set spread $clock [list $iterms $mean $worst $worst_pin]
+    }
+    return $spread
+}
+
+set port_pins [port_register_pins]
+set port_spread [port_register_spread $port_pins]
+set means_now [flop_means]
+dict for {clock entry} $port_spread {
+    lassign $entry iterms mean worst worst_pin
+    puts [format "Port registers of %s: %d, mean %.1f ps, worst %+.1f ps (%s)" \
+        $clock [llength $iterms] $mean $worst $worst_pin]
+    set far {}
+    foreach iterm $iterms {
+        if {[dict exists $scheduled [$iterm getName]]} continue
+        if {abs([arrival $iterm] - $mean) > $port_tolerance} { lappend far $iterm }
+    }
+    if {[llength $far] == 0} continue
+    # The target is the port registers' mean, as an offset from the mean
+    # of the flops that keep their place on the tree
+    set offset [expr {$mean - [dict get $means_now $clock]}]
+    foreach iterm $far { dict set scheduled [$iterm getName] port_$clock }
+    lappend schedule [list port_$clock $far $offset]
+    puts [format "Port registers of %s hung at their mean: %d, at %+.1f ps from the flops' mean" \
+        $clock [llength $far] $offset]
+}
+
+# ----------------------------------------------------------------------------
 # Offsets and macro clock pins on the tree
 # ----------------------------------------------------------------------------
 
@@ -663,6 +767,17 @@ foreach row $schedule {
         puts $report [format "%-14s %-60s %9.1f %9.1f %7.1f" $group [$iterm getName] \
             $offset $realized [expr {$realized - $offset}]]
     }
+}
+close $report
+
+# Port registers as built, by clock, at the slow corner's estimate
+set report [open $report_dir/4_cts_port_registers.rpt w]
+puts $report [format "%-10s %9s %9s %9s  %s" clock registers mean_ps worst_ps pin]
+dict for {clock entry} [port_register_spread $port_pins] {
+    lassign $entry iterms mean worst worst_pin
+    puts $report [format "%-10s %9d %9.1f %+9.1f  %s" $clock [llength $iterms] $mean $worst $worst_pin]
+    puts [format "Port registers of %s as built: mean %.1f ps, worst %+.1f ps (%s)" \
+        $clock $mean $worst $worst_pin]
 }
 close $report
 
