@@ -642,8 +642,26 @@ took 34 clusters of buffers, and these never settled. Each round of hanging
 them again moved the tree nets that the macros hang on, and the macro
 offsets ended 25 to 28 ps off their targets at the tree stage (run cts-04
 and the first start of run candidate-01). The offset is left out, so the
-registers on port paths take no offset, and the ``rx_data`` inputs keep
-their hold buffers.
+``rx_data`` capture registers take no scheduled offset, and the ``rx_data``
+inputs keep their hold buffers.
+
+Port registers have no row in the table. The clock-tree stage finds them
+itself: a register is a port register when a port other than a clock, a
+scan control or ``core_rst_n`` reaches it, or it reaches such a port,
+through logic alone. Once the tree and the scheduled offsets are built, each
+port register that lies more than 25 ps from its clock's port-register mean
+at the SS estimate is hung, in clusters by leaf net as the scheduled groups
+are, at that mean, and settled with them through the hold repairs. The
+stage writes each clock's port-register spread as built to
+``4_cts_port_registers.rpt``. The sign-off limit of section 13 is 44.4 ps,
+so the tolerance leaves about 19 ps for the change from the placement
+estimate to the routed tree.
+
+In run candidate-05 the stage found 469 core_clk port registers, whose worst
+lay 41.5 ps after their mean at the SS estimate, and hung 18 of them in five
+clusters. The worst then lay 24.4 ps before the mean at the estimate, and
+sign-off read 20.2 ps at SS, 20.4 ps at TT and 20.7 ps at FF on the routed
+tree. The 1,917 hclk port registers lay within 9.8 ps and were left alone.
 
 Every offset is realized in the routed tree within 15 ps at SS, and the hold
 that it costs at FF is repaired within the hold-buffer budget of section 13.
@@ -1121,13 +1139,10 @@ the block's.
 The port registers of each clock must lie within 5% of its period of their
 mean arrival, 44.4 ps on core_clk at every corner. The tree builder can
 feed a far corner's leaves through one long-wire buffer, which leaves every
-register there late. In run candidate-04 the capture registers of
-``dec_corr_uncorr`` sat in the north-east corner, about 45 um from their
-pins, on such a leaf, and five of them lay 48.3 ps after the mean at SS.
-The hold repair then buffers their port paths for the late clock, so a
-leaf has to be moved before the first hold repair, in the tree stage. A
-move in the ECO rounds, after that repair, cost the port path 137 ps of
-setup (runs/candidate-04.rst).
+register there late, and the hold repair would then buffer the port paths
+of those registers for the late clock. The clock-tree stage therefore hangs
+each port register that lies more than 25 ps from its clock's port-register
+mean on an offset at that mean before the first hold repair (section 7.2).
 
 Placed timing at SS with scan flops, clock gates, OCV and uncertainty must
 come within 5% of the period (44 ps of negative slack) before the flow goes
