@@ -39,3 +39,4 @@ tim-mode-07,2506547 (rounds: 012792b),TIM_MODE ECO on candidate-02's 7_eco: prov
 bench-02,4720b0d,bench on the RTL before each mend,,,,,,,,,,45629d5 fails all 12 runs (descrambler); b7b8024 fails acquire and low_rate; 3cf7f70 fails acquire; 4720b0d passes 17 of 17; dwell bench fails 3 of 5 on the held dwell
 candidate-04,2426f7c (sign-off at 6a27333),release 1.2 full run: make eco and make signoff --record,36.1,0,+7.1 FF func/shift/capture,0,0,41823,,6468.8,61.2,SIGNOFF FAIL 28 passed: clocks port_skew/func/SS/core_clk 48.3 ps against 44.4 (5 capture registers of dec_corr_uncorr on a leaf fed by a long-wire buffer); hold buffers 2413 (2.72%)
 candidate-04 round 3,e87a066,port-register leaf move as a last ECO round,-100.5,-1284.1,+27.8 SS,,,,,,,stopped: leaf 162 came 9 ps earlier where 20 were expected and round 3's hold repair buffered the dec_corr_uncorr port paths (15 buffers on bit 6); round 4 repair_timing stopped on signal 11; reverted by c135a68
+candidate-05,58c06e7 (placement at 5223903; sign-off at 7462259),release 1.2 full run with the port-register offsets of the tree stage: make eco and make signoff --record,66.8,0,+7.3 FF shift/capture,0,0,41839,,6469.6,61.2,SIGNOFF PASS 29 groups; port-register skew core_clk 20.2/20.4/20.7 ps SS/TT/FF (18 registers hung at the mean at the tree stage); hold buffers 2426 (2.73%)
