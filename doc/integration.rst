@@ -14,10 +14,10 @@ east, and the companion, the fabric, the clocks and the tester reach it from
 the south.
 
 Each figure below names the run that produced it. The figures of release
-1.2 come from run candidate-04, the full run of commit 2426f7c's RTL, whose
-sign-off ended with one item open, the port-register skew of core_clk at SS
-(section 2.2). They were read from its sign-off report, its own checks, its
-scan shift simulation and the views that ``make views`` wrote in that run.
+1.2 come from run candidate-05, the full run of release 1.2 (layout of
+commit 58c06e7), which signed off. They were read from its sign-off report,
+its own checks, its scan shift simulation and the views that ``make views``
+wrote in that run.
 
 2 Clocks
 ========
@@ -27,25 +27,25 @@ scan shift simulation and the views that ``make views`` wrote in that run.
 
 The block takes three clocks and generates none. The mean arrival of each
 clock at the block's registers, measured from the clock pin with extracted
-parasitics, is given below (run candidate-04).
+parasitics, is given below (run candidate-05).
 
 ============  =========  ==================  =========  =========  =========
 Clock         Frequency  Mode                SS         TT         FF
 ============  =========  ==================  =========  =========  =========
-``core_clk``  1.125 GHz  functional          267.5 ps   205.5 ps   171.4 ps
-``hclk``      250 MHz    functional          243.4 ps   187.1 ps   155.8 ps
-``scan_clk``  100 MHz    shift and capture   313.7 ps   236.7 ps   194.4 ps
+``core_clk``  1.125 GHz  functional          270.3 ps   207.4 ps   173.0 ps
+``hclk``      250 MHz    functional          243.9 ps   187.5 ps   156.2 ps
+``scan_clk``  100 MHz    shift and capture   318.9 ps   240.8 ps   198.2 ps
 ============  =========  ==================  =========  =========  =========
 
-The spread of the arrivals at SS is given below (run candidate-04). The macros
+The spread of the arrivals at SS is given below (run candidate-05). The macros
 of the skew schedule take their clock 50 ps early on purpose, so they fall
 outside the spread of the flops.
 
 ============  ==========================  ============  =============
 Clock         Registers                   Earliest      Latest
 ============  ==========================  ============  =============
-``core_clk``  6,640 flops without offset  271.9 ps      336.6 ps
-``hclk``      1,938 flops                 250.4 ps      272.3 ps
+``core_clk``  6,640 flops without offset  272.0 ps      341.3 ps
+``hclk``      1,938 flops                 251.6 ps      272.9 ps
 ============  ==========================  ============  =============
 
 The core_clk insertion delay is at most 350 ps, scheduled offsets included.
@@ -71,12 +71,10 @@ Clock         Registers to balance against the block's mean arrival
 
 A difference between the chip's arrival and the block's mean comes out of
 the budget of the port on one side and adds to it on the other. The block's
-own port registers lie within 39.0 ps of its mean core_clk arrival at FF and
-42.2 ps at TT (run candidate-04). At SS five capture registers of
-``dec_corr_uncorr`` lie 48.3 ps after it, against the 44.4 ps allowed, so
-the budget of ``dec_corr_uncorr`` is short by up to 3.9 ps there until the
-next full run moves their leaf (Dietikon-OHP Specification, section 13). ``hclk`` and ``scan_clk`` are asynchronous to
-``core_clk``, and the chip needs no phase relation between them.
+own port registers lie within 20.2 ps of its mean core_clk arrival at SS,
+20.4 ps at TT and 20.7 ps at FF, against 44.4 ps allowed (run
+candidate-05). ``hclk`` and ``scan_clk`` are asynchronous to ``core_clk``,
+and the chip needs no phase relation between them.
 
 3 Port budgets
 ==============
@@ -143,7 +141,7 @@ Each interface sits on the edge that faces its neighbour, with its pins in
 bus order, lowest bit first. The pins are 0.24 x 0.024 um on M4 at the
 west and east edges and 0.024 x 0.24 um on M5 at the north and south edges,
 on the 0.048 um track grid. The 568 signal pins are placed as listed below,
-with coordinates from the die's lower left corner (LEF of run candidate-04).
+with coordinates from the die's lower left corner (LEF of run candidate-05).
 
 =====  =====  ==============================================  ====  ========================
 Edge   Layer  Interfaces                                      Pins  Span (um)
@@ -192,7 +190,7 @@ M6       horizontal  0.288       5.40 um   straps
 M7       vertical    0.544       10.80 um  straps and supply pins
 =======  ==========  ==========  ========  ====================================
 
-In the LEF of run candidate-04 the supply pins are 16 VDD and 16 VSS straps
+In the LEF of run candidate-05 the supply pins are 16 VDD and 16 VSS straps
 on M7, each 0.544 um wide and running from y 2.15 to 129.61 um. A VDD strap
 and its VSS neighbour stand 1.18 um apart, centre to centre, and each pair
 repeats every 10.80 um from x 4.16 um. The chip grid on M8 and M9 must land
@@ -204,16 +202,16 @@ on every one of them.
 The block's share of the static drop is 3% of 0.7 V, 21 mV on each rail,
 measured from its M7 pins. The drop of the chip grid above M7 adds to it and
 is the chip's to budget. The figures below come from the power of the
-workload run on the layout of run candidate-04.
+workload run on the layout of run candidate-05.
 
 ========  ===========  =======
 Rail      Worst drop   Share
 ========  ===========  =======
-VDD       6.24 mV      0.89%
+VDD       6.32 mV      0.90%
 VSS       5.78 mV      0.83%
 ========  ===========  =======
 
-The power of run candidate-04 was 81.4 mW, of which the macros drew
+The power of run candidate-05 was 81.5 mW, of which the macros drew
 63.9 mW, against 81.5 mW and 63.9 mW in run candidate-02 (release 1.1). These figures rest
 on the macros' typical Liberty, so they and the drop are estimates.
 
@@ -237,18 +235,18 @@ check. In the shift and capture modes one clock drives both trees, so those
 paths are ordinary paths of ``scan_clk`` and are timed for setup and hold.
 The flops take their scan input in shift and their D input in capture.
 
-Run candidate-04 timed the three modes at SS, TT and FF with extracted
+Run candidate-05 timed the three modes at SS, TT and FF with extracted
 parasitics and 5% OCV. The worst slack of each mode is listed below.
 
 =============  ==========  ==========  ==========
 Check          SS          TT          FF
 =============  ==========  ==========  ==========
-func setup     +36.1 ps    +117.2 ps   +162.9 ps
-func hold      +27.7 ps    +14.8 ps    +7.1 ps
-shift setup    +509.0 ps   +605.8 ps   +655.1 ps
-shift hold     +24.7 ps    +14.8 ps    +7.1 ps
-capture setup  +509.0 ps   +605.8 ps   +655.1 ps
-capture hold   +24.7 ps    +14.8 ps    +7.1 ps
+func setup     +66.8 ps    +126.2 ps   +162.2 ps
+func hold      +26.1 ps    +14.6 ps    +7.4 ps
+shift setup    +502.5 ps   +601.1 ps   +651.3 ps
+shift hold     +21.2 ps    +14.6 ps    +7.3 ps
+capture setup  +502.5 ps   +601.1 ps   +651.3 ps
+capture hold   +21.2 ps    +14.6 ps    +7.3 ps
 =============  ==========  ==========  ==========
 
 The worst paths of the shift and capture modes are the same, so their
@@ -261,7 +259,7 @@ The block is full scan with 8,578 scan flops (``SDFHx1``) on eight chains,
 each ordered by clock-gate bank (Dietikon-OHP Specification, section 12).
 Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``, and no chain crosses
 between the two clock domains. The chain lengths are listed below (run
-candidate-04).
+candidate-05).
 
 =========  ============  ======
 Chain      Domain        Flops
@@ -278,7 +276,7 @@ Chain      Domain        Flops
 
 A shift of 1,107 cycles loads every chain. The chain order is that of the
 hand-off netlist. Every chain shifted a pseudo-random pattern without error
-in the scan shift simulation of run candidate-04.
+in the scan shift simulation of run candidate-05.
 
 8 Resets
 ========
@@ -396,7 +394,7 @@ The clock-gate cells (``ICGx*``) of the kit's Liberty carry the condition
 unconditioned arc and passes no rising edge through any clock gate, without
 a warning. With the Liberty as issued, 5,734 of the 8,588 register clock
 pins on ``scan_clk`` are then left untimed in the shift mode (run
-candidate-04). To time the shift mode as sign-off does, read the clock-gate
+candidate-05). To time the shift mode as sign-off does, read the clock-gate
 cells from a copy of the sequential Liberty without that condition on the
 GCLK arc, as the read-back does. The functional and capture modes hold
 ``scan_en`` at 0 and are not affected.
@@ -429,37 +427,36 @@ Summary                the block's sign-off figures
 Manifest               the files of the set with their sizes and SHA-256 digests
 =====================  ============================================================
 
-The set was generated by run candidate-04, which ran every stage from a
-clean checkout (section 1). Its sign-off has one open item, so the set is
-not a release. The manifest
-(``ohp_manifest.csv``) records commit c135a68 with local changes in the work
-tree. The only one was ``runs/signoff.csv``, which the sign-off run itself
-had rewritten before the manifest was written. The manifest lists the files
-below, with the SHA-256 digest of each.
+The set was generated by run candidate-05, which ran every stage from a
+clean checkout (section 1). The manifest (``ohp_manifest.csv``) records
+commit 7462259 with local changes in the work tree. The only one was
+``runs/signoff.csv``, which the sign-off run itself had rewritten before the
+manifest was written, and which commit b34e3fb holds. The manifest lists
+the files below, with the SHA-256 digest of each.
 
 ===============  ===========================  ==========
 Deliverable      File                              Bytes
 ===============  ===========================  ==========
-GDS              ``ohp.gds``                  70,894,618
-netlist          ``ohp.v``                     5,399,777
+GDS              ``ohp.gds``                  70,639,370
+netlist          ``ohp.v``                     5,402,241
 LEF abstract     ``ohp.lef``                      89,171
-SPEF             ``ohp.spef``                 69,157,429
-Liberty SS       ``ohp_slow.lib``                494,615
-Liberty TT       ``ohp_typical.lib``             493,638
-Liberty FF       ``ohp_fast.lib``                493,083
-SDC capture SS   ``ohp_capture_slow.sdc``          6,026
-SDC capture TT   ``ohp_capture_typical.sdc``       6,049
-SDC capture FF   ``ohp_capture_fast.sdc``          6,011
-SDC func SS      ``ohp_func_slow.sdc``             9,171
-SDC func TT      ``ohp_func_typical.sdc``          9,144
-SDC func FF      ``ohp_func_fast.sdc``             9,147
-SDC shift SS     ``ohp_shift_slow.sdc``            5,886
-SDC shift TT     ``ohp_shift_typical.sdc``         5,909
-SDC shift FF     ``ohp_shift_fast.sdc``            5,871
-skew table       ``ohp_skew_realized.csv``         2,432
-clock table      ``ohp_clocks.csv``                1,489
+SPEF             ``ohp.spef``                 68,760,571
+Liberty SS       ``ohp_slow.lib``                494,676
+Liberty TT       ``ohp_typical.lib``             493,724
+Liberty FF       ``ohp_fast.lib``                493,120
+SDC capture SS   ``ohp_capture_slow.sdc``          6,040
+SDC capture TT   ``ohp_capture_typical.sdc``       6,032
+SDC capture FF   ``ohp_capture_fast.sdc``          6,043
+SDC func SS      ``ohp_func_slow.sdc``             9,151
+SDC func TT      ``ohp_func_typical.sdc``          9,164
+SDC func FF      ``ohp_func_fast.sdc``             9,130
+SDC shift SS     ``ohp_shift_slow.sdc``            5,900
+SDC shift TT     ``ohp_shift_typical.sdc``         5,892
+SDC shift FF     ``ohp_shift_fast.sdc``            5,903
+skew table       ``ohp_skew_realized.csv``         2,430
+clock table      ``ohp_clocks.csv``                1,530
 read-back table  ``ohp_readback.csv``              1,440
-summary          ``ohp_summary.rst``              11,026
+summary          ``ohp_summary.rst``              10,928
 ===============  ===========================  ==========
 
 12 Integrator's tasks
@@ -487,7 +484,7 @@ The integrator must:
 
 Release 1.2 adds TIM_MODE (Interface, section 6.4) and mends four RTL
 defects (Dietikon-OHP Specification, section 16), and is laid out by a full
-run of the flow, run candidate-04. No port, clock, memory or constraint
+run of the flow, run candidate-05. No port, clock, memory or constraint
 changes.
 
 The items below change for chip integration with release 1.2.
@@ -513,11 +510,11 @@ Scan chains            six core_clk chains of 1,106 or 1,107 flops and two hclk 
                        must be generated again. A shift of 1,107 cycles loads every
                        chain.
 LEF                    unchanged in outline, pins and supply straps. The 568 signal pins, the
-                       ten macros and the 32 M7 straps of run candidate-04 equal those of
+                       ten macros and the 32 M7 straps of run candidate-05 equal those of
                        release 1.1 rebuilt from commit 92af101 to its power grid, one by
-                       one.
+                       one (compared in run candidate-04, whose LEF is the same text).
 Liberty                regenerated from the new layout.
-Netlist, SPEF, GDS     replaced by those of run candidate-04.
+Netlist, SPEF, GDS     replaced by those of run candidate-05.
 SDC                    the hand-off constraints are written again from the new layout; the
                        project's constraints are unchanged.
 =====================  ======================================================================

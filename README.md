@@ -12,7 +12,7 @@ defects, and is laid out by a full run of the flow.
 
 ![Placed layout of ohp, coloured by unit](doc/images/ohp_place.png)
 
-The picture shows the placed database of run candidate-04 (`3_place.odb`,
+The picture shows the placed database of run candidate-05 (`3_place.odb`,
 `make picture`). A register takes its unit from its name, and a logic cell
 takes the unit of most of the registers that its output reaches, or else of
 those that drive it. The eight row-buffer macros stand as four facing pairs
@@ -30,7 +30,7 @@ cells are not drawn.
 |---|---|---|---|
 | 1.0 | e5e11ec | release-1.0 | `SIGNOFF PASS`, 29 groups; `--release` 30 groups |
 | 1.1 | 92af101 | candidate-02 | `SIGNOFF PASS`, 28 groups; `--release` 30 groups |
-| 1.2 | not released | candidate-04 | `SIGNOFF OPEN`, 28 groups pass; `clocks` open on the core_clk port-register skew at SS, 48.3 ps against 44.4 |
+| 1.2 | b34e3fb | candidate-05 | `SIGNOFF PASS`, 29 groups; `--release` 30 groups |
 
 Release 1.0 is rebuilt by checking out its commit in a fresh clone, `git
 checkout e5e11ec`, and running `make signoff` with an empty build folder
@@ -47,7 +47,7 @@ sign-off. `signoff run signoff/ohp.toml --release -j 8` on that build passed
 from `git checkout 92af101`. The first candidate, candidate-01 at 202d516,
 failed `grid` and `ir` on the `scan_clk` delay buffer's supply pins
 (`runs/candidate-01.rst`), which commit 7ee766a fixes. `runs/signoff.csv`
-held candidate-02's figures until run candidate-04 renewed it. The RTL
+held candidate-02's figures until run candidate-05 renewed it. The RTL
 changes since the freeze at commit 888b17f are listed in the specification,
 section 16.
 
@@ -88,62 +88,62 @@ slew at SS on two reused nets (190 ps against 160), `nets_rerouted` at 1,339
 against 1,330, and the record. These stand in `signoff/pending` under
 `ohp_tim_mode` (runs/tim-mode-07.rst).
 
-Run candidate-04 laid release 1.2 out in a fresh clone with an empty build
-folder: `make eco` at commit 2426f7c, the last change to `rtl/`, in 1 h 56
-min, then `make signoff SIGNOFF_ARGS=--record VIEWS_RUN=candidate-04` after
-commits that touch only the bench, the documents and the dwell check. Its
-sign-off failed one item, the core_clk port-register skew at SS:
+Run candidate-05 laid release 1.2 out in a fresh clone with an empty build
+folder (`runs/candidate-05.rst`). Synthesis and placement ran at commit
+5223903 and `make eco` from the clock trees on at commit 58c06e7, the last
+change to the flow, 1 h 52 min in all. `make -o build/ohp/7_eco.odb signoff
+SIGNOFF_ARGS=--record VIEWS_RUN=candidate-05` at commit 7462259 ended in
 
 ```
-fail port_skew/func/SS/core_clk | 0.048286 ns (at most 0.044444),
-u_corr_queue.capture_uncorr[6]$_DFF_P_/CLK at 0.3158, mean 0.2675; 5 of 468 port registers over
+SIGNOFF PASS ohp: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 ```
 
-The five are capture registers of `dec_corr_uncorr`, placed in the
-north-east corner about 45 um from their pins, on a leaf that the tree
-builder feeds through a long-wire buffer from the south edge. A leaf move
-in the ECO rounds (commit e87a066) brought the leaf only 9 ps earlier and
-cost their port path 137 ps of setup through hold buffers that the round
-had added, so commit c135a68 takes it out again, and the item stands in
-`signoff/pending` until the next full run moves the leaf in the tree stage
-(runs/candidate-04.rst). With that row, the same database signs off as
-`SIGNOFF OPEN` with the other 28 groups passing, at commit c135a68.
-Release 1.2 is therefore not released.
+and every own check passed on `7_eco` and failed on its bad input. With
+`runs/signoff.csv` committed as that run wrote it, `signoff run
+signoff/ohp.toml --release -j 8` on the same build at commit b34e3fb passed
+30 groups, its record group 16 of 16 figures. Release 1.2 is rebuilt in the
+same way from `git checkout b34e3fb`.
+
+The tree stage hangs every port register that lies more than 25 ps from its
+clock's port-register mean on an offset at that mean, before the first hold
+repair (specification, section 7.2). The earlier full run, candidate-04,
+had no such step and missed the core_clk port-register skew at SS by 3.9 ps
+(`runs/candidate-04.rst`). In candidate-05 the skew is 20.2 ps at SS.
 
 ![Routed layout, M4 to M7](doc/images/ohp_route.png)
 
-The picture shows M4 to M7 of run candidate-04's GDS (`make picture-route`),
-336.9 mm of wire in all.
+The picture shows M4 to M7 of run candidate-05's GDS (`make picture-route`),
+334.3 mm of wire in all.
 
 ## Targets
 
 The targets of the requirements against what has been measured are listed
-below, for run candidate-04 (release 1.2, layout of commit 2426f7c, signed
-off at commit c135a68 with one item open) beside run candidate-02 (release
-1.1, commit 92af101).
+below, for run candidate-05 (release 1.2, layout of commit 58c06e7, signed
+off at commit 7462259) beside run candidate-02 (release 1.1, commit
+92af101).
 
-| Target | Requirement | candidate-04 | candidate-02 |
+| Target | Requirement | candidate-05 | candidate-02 |
 |---|---|---|---|
-| core_clk setup, extracted, 5% OCV | no negative slack at 888.9 ps | func +36.1 ps SS, +117.2 TT, +162.9 FF; TNS 0 | +60.1, +123.7, +157.8 |
-| Hold, every mode | no negative slack | func +27.7 ps SS, +14.8 TT, +7.1 FF; shift and capture +24.7 SS, +14.8 TT, +7.1 FF | +27.7, +14.4, +6.9; +24.5, +14.4, +6.9 |
-| Shift and capture modes (scan_clk) | no negative slack | setup +509.0 ps SS, +605.8 TT, +655.1 FF in both | +506.9, +604.6, +656.4 |
-| Port-register skew, core_clk | 44.4 ps (5% of the period) | 48.3 ps at SS (missed, 5 of 468 registers), 42.2 TT, 39.0 FF | 24.0 at SS |
+| core_clk setup, extracted, 5% OCV | no negative slack at 888.9 ps | func +66.8 ps SS, +126.2 TT, +162.2 FF; TNS 0 | +60.1, +123.7, +157.8 |
+| Hold, every mode | no negative slack | func +26.1 ps SS, +14.6 TT, +7.4 FF; shift and capture +21.2 SS, +14.6 TT, +7.3 FF | +27.7, +14.4, +6.9; +24.5, +14.4, +6.9 |
+| Shift and capture modes (scan_clk) | no negative slack | setup +502.5 ps SS, +601.1 TT, +651.3 FF in both | +506.9, +604.6, +656.4 |
+| Port-register skew, core_clk | 44.4 ps (5% of the period) | 20.2 ps at SS, 20.4 TT, 20.7 FF (468 registers) | 24.0 at SS |
 | Throughput | one word a cycle | 1000 words per 1000 cycles | the same |
 | Acquisition | ceil(128/POSITIONS) + 2 = 3 frames | within 3 frames at every tested offset (bench acquire) | the same |
-| Size | about 49,000 cells (plan) | 35,758 synthesised, 41,823 placed with buffers and ties; POSITIONS = 128 | 35,614, 42,379 |
+| Size | about 49,000 cells (plan) | 35,758 synthesised, 41,839 placed with buffers and ties; POSITIONS = 128 | 35,614, 42,379 |
 | SRAM macros | ten | eight 256x64 and two 256x32 | the same |
 | Outline | 22,400 um2 at most (locked), near 1.3:1 at 54% | 169.83 x 131.76 um die (22,377 um2), 1.289:1; 54.1% at floorplan, 61.2% routed | the same, 54.0% and 61.3% |
 | Signal layers | M1 to M7 | M2 to M7 routed | the same |
-| SLVT share | at most 35% of cells | 3.4% (1,408 of 41,797) | 3.4% |
-| Insertion delay, skew | 350 ps, 80 ps | core_clk 336.6 ps with offsets, skew 64.7 ps; hclk skew 21.8 ps (SS, extracted) | 315.9, 61.5, 24.2 |
-| Skew schedule realization | within 15 ps at SS | rowbuf_read within 10.0 ps, queue_read within 10.8 ps | 9.1, 4.7 |
-| Hold buffers | under 8% of cell area (3.0% targeted) | 2.72% (2,413 buffers, 175.9 um2) | 3.40% (3,027) |
-| Data slew, fanout | 160 ps, 32 (specification, section 10.5) | 157.9 ps SS, 133.4 TT, 130.3 FF; fanout 32 | 159.5, 130.5, 123.4; 32 |
-| Clock slew | 60 ps | 38.6 ps at TT | 48.3 |
-| Static IR drop | 3% a rail, with 3.5 mW a 256x64 and 2 mW a 256x32 macro assumed | 0.89% VDD (6.2 mV), 0.83% VSS | 1.55%, 1.30% |
-| Power at TT on the workload | reported | 81.42 mW, 63.9 mW of it macro power (estimate) | 81.55 mW |
+| SLVT share | at most 35% of cells | 3.3% (1,390 of 41,813) | 3.4% |
+| Insertion delay, skew | 350 ps, 80 ps | core_clk 341.3 ps with offsets, skew 69.3 ps; hclk skew 21.2 ps (SS, extracted) | 315.9, 61.5, 24.2 |
+| Skew schedule realization | within 15 ps at SS | rowbuf_read within 9.0 ps, queue_read within 8.7 ps | 9.1, 4.7 |
+| Hold buffers | under 8% of cell area (3.0% targeted) | 2.73% (2,426 buffers, 176.9 um2) | 3.40% (3,027) |
+| Data slew, fanout | 160 ps, 32 (specification, section 10.5) | 158.4 ps SS, 128.7 TT, 125.5 FF; fanout 32 | 159.5, 130.5, 123.4; 32 |
+| Clock slew | 60 ps | 39.4 ps at TT | 48.3 |
+| Static IR drop | 3% a rail, with 3.5 mW a 256x64 and 2 mW a 256x32 macro assumed | 0.90% VDD (6.3 mV), 0.83% VSS | 1.55%, 1.30% |
+| Power at TT on the workload | reported | 81.46 mW, 63.9 mW of it macro power (estimate) | 81.55 mW |
 | Router DRC, antennas, opens | none | 0, 0, 0 | the same |
-| DRC, LVS of the GDS | clean | DRC 0 (258 rules on 48 of 238 windows); LVS 0 opens of 41,974 nets, 0 shorts | the same on 42,515 nets |
+| DRC, LVS of the GDS | clean | DRC 0 (258 rules on 48 of 238 windows); LVS 0 opens of 41,990 nets, 0 shorts | the same on 42,515 nets |
 | Equivalence, RTL comparison | proved | equiv 6 of 6, rtl 6 of 6 | the same |
 | Scan shift simulation | every chain | 8 chains of 969 to 1,107 flops, no error | 968 to 1,106 |
 | Four-state reset simulation | no unknown control output | none in 400 cycles | the same |
@@ -170,24 +170,23 @@ Closed by the work of release 1.1 (run candidate-02 unless named):
 * Release 1.1 signs off from one clean run at its commit, with `--release`
   (run candidate-02).
 
-Closed by the work of release 1.2 (run candidate-04 unless named):
+Closed by the work of release 1.2 (run candidate-05 unless named):
 
 * TIM_MODE is in `rtl/` and `tb/`, and the four RTL mends each have a test
   that fails on the RTL before it (run bench-02).
-* Hold buffers are 2.72% of the cell area, under the 3.0% targeted.
+* Release 1.2 signs off from one clean run, with `--release`.
+* The core_clk port registers lie within 20.7 ps of their mean at every
+  corner, against 44.4, since the tree stage hangs the far ones at the mean
+  before the first hold repair.
+* Hold buffers are 2.73% of the cell area, under the 3.0% targeted.
 * The LEF's 568 signal pins, the ten macros and the 32 M7 supply straps
   equal release 1.1's, compared one by one with its database rebuilt from
-  commit 92af101 to the power grid.
+  commit 92af101 to the power grid (run candidate-04). Candidate-05's
+  power-grid and placed databases have the same bytes as candidate-04's,
+  and its LEF the same text.
 
 Open:
 
-* Release 1.2 is not signed off. The core_clk port-register skew at SS is
-  48.3 ps against 44.4, on five capture registers of `dec_corr_uncorr`
-  (`signoff/pending`). The next full run moves their leaf in the tree stage,
-  before the first hold repair, or holds the capture registers in the north
-  strip beside their pins.
-* Functional setup at SS is +36.1 ps, on the port path of the same
-  registers, where the specification, section 13, expects the north strip.
 * The TIM_MODE ECO at commit 23c8f74 was never signed off after its repair
   rounds, and its three items stay in `signoff/pending`.
 * The search's hit outputs hold their last value while its clock is gated,
