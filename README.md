@@ -37,7 +37,7 @@ checkout e5e11ec`, and running `make signoff` with an empty build folder
 (`runs/release-1.0.rst`). Its design, flow and constraints are those of
 commit 85a8336.
 
-Release 1.1 was signed off in the same way (`runs/release-1.1.rst`). Its run,
+Release 1.1 signed off from one clean run (`runs/release-1.1.rst`). Its run,
 candidate-02, was `make signoff SIGNOFF_ARGS=--record VIEWS_RUN=release-1.1`
 in a fresh clone of commit 92af101 with an empty build folder, 4 h 21 min
 from synthesis to the read-back. Every own check passed on `7_eco` and
