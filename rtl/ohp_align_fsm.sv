@@ -52,7 +52,11 @@ module ohp_align_fsm (
   logic       keep_position;
   logic       realign_now;
 
-  assign hunt_hit      = token_valid && oof_state && !presync_active && hit_valid && hit_any;
+  // In the first cycle of OOF the search still shows the compare it held
+  // while its clock was gated, since the flush clears it only at the end of
+  // that cycle, so no hunt hit is taken then. presync_due needs no such
+  // term, since no presync runs in frame.
+  assign hunt_hit      = token_valid && oof_state && !search_flush && !presync_active && hit_valid && hit_any;
   assign presync_due   = token_valid && presync_last;
   assign presync_pass  = presync_due && hit_confirm;
   assign keep_position = aligned_once && offset_same && tag_frame_end;
@@ -131,7 +135,8 @@ module ohp_align_fsm (
     end
   end
 
-  // Clears the stale search pipeline when the gated clock restarts
+  // Clears the stale search pipeline at the first edge that the gated clock
+  // passes after OOF, and masks its held outputs in the cycle before it
   always_ff @(posedge clk) begin
     if (rst) begin
       search_flush <= 1'b0;
