@@ -1217,8 +1217,10 @@ Run                  Covers
                      against the first 20 bytes that ITU-T G.709 gives
 ``acquire``          acquisition at each of the 128 offsets within the bound of section 3.1, OOF,
                      LOF, MFAS errors and LOM, realignment with corrections in flight, loss of
-                     signal, and one-word slips whose realignment follows the third frame start in
-                     OOF, across which dLOF and dLOM hold their persistence
+                     signal, one-word slips whose realignment follows the third frame start in
+                     OOF, across which dLOF and dLOM hold their persistence, and two slips of
+                     hundreds of words after an IF whose FAS had a copy at a higher offset in the
+                     next word, each realigned at exactly the word that section 3.1 gives
 ``defects``          BDI, IAE, BIAE and AIS set and cleared at several persistence settings, STATUS
                      and IRQ_STATUS
 ``tti``              TTI acceptance for match counts 0 and 3, and dTIM with and without
@@ -1387,8 +1389,20 @@ The RTL changes since the freeze are listed below.
   made before the previous start, and dLOF was cleared one cycle after it
   was set.
 
-Each of the last four has a test that fails on the RTL before the change
-(section 14 and run bench-02).
+``ohp_align_fsm``, hunt after OOF
+  No hunt hit is taken in the first cycle of OOF (section 3.1). Reason: the
+  search runs on a clock that is gated in frame, and its hit registers keep
+  the compare made in the cycle after IF. The flush that clears them is
+  registered, so in the first cycle of OOF the state machine could start a
+  presync on that compare, made many frames earlier. A pattern equal to the
+  FAS in the word after the confirmed FAS word then delayed the realignment
+  after OOF by one frame at ``POSITIONS`` = 128. The other clock gates of the
+  block feed registers that hold state or data with a valid flag on the free
+  clock, or whose gate stays open while any of their valid flags is set, so
+  none shows a held event when it opens.
+
+The last five have tests that fail on the RTL before the change (section 14,
+runs bench-02 and bench-03).
 
 17 TIM detection mode ECO
 =========================
