@@ -372,16 +372,23 @@ proc cluster_place {iterms} {
 }
 
 # A chain of buffers from a tree net to the cluster's pins. The last stage's
-# drive trims the arrival by a few picoseconds.
+# drive trims the arrival by a few picoseconds. The first stage sits at the
+# tree net's driver: placed at the cluster, it drew the tree net out to it,
+# and that wire slowed every flop below the net, by up to 29 ps on a trunk.
 proc build_chain {name source stages last iterms place} {
     set block [ord::get_db_block]
     lassign $place x y
+    lassign [[driver_of $source] getAvgXY] ok tap_x tap_y
     set chain {}
     set net $source
     for {set stage 1} {$stage <= $stages} {incr stage} {
         set cell [expr {$stage == $stages ? $last : "BUFx4_ASAP7_75t_L"}]
         set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${name}_$stage]
-        $inst setLocation $x $y
+        if {$stage == 1} {
+            $inst setLocation $tap_x $tap_y
+        } else {
+            $inst setLocation $x $y
+        }
         $inst setPlacementStatus PLACED
         [$inst findITerm A] connect $net
         set net [odb::dbNet_create $block ${name}_net_$stage]
