@@ -663,6 +663,15 @@ clusters. The worst then lay 24.4 ps before the mean at the estimate, and
 sign-off read 20.2 ps at SS, 20.4 ps at TT and 20.7 ps at FF on the routed
 tree. The 1,917 hclk port registers lay within 9.8 ps and were left alone.
 
+An offset is a chain of one to three buffers from a tree net to its
+cluster. The chain's first buffer is placed at the tree net's driver and the
+others at the cluster, so that the distance lies on the chain's own net. In
+the first start of run candidate-06 every buffer of a chain stood at the
+cluster and the tree net was drawn out to it. A chain hung on a trunk then
+moved the flops' mean by up to 29 ps, the last settling round hung every
+offset against a mean that the round itself moved, and the macro offsets
+ended up to 32 ps off their targets at the tree stage.
+
 Every offset is realized in the routed tree within 15 ps at SS, and the hold
 that it costs at FF is repaired within the hold-buffer budget of section 13.
 The realized offsets of run candidate-01 are listed below.
