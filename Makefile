@@ -109,7 +109,7 @@ $(BUILD)/6_final.odb: $(BUILD)/5_route.odb flow/finish.tcl flow/def2gds.py $(SET
 
 # ECO_ROUTE=full takes up every signal wire and routes the block again
 ECO_ROUTE ?= incremental
-ECO_FILES := flow/eco.sh flow/eco_repair.tcl flow/eco_route.tcl flow/eco_access.py flow/spef_drop.py flow/def2gds.py \
+ECO_FILES := flow/eco.sh flow/eco_repair.tcl flow/eco_offsets.tcl flow/eco_route.tcl flow/eco_access.py flow/spef_drop.py flow/def2gds.py \
              constraints/ohp_shift.sdc constraints/ohp_capture.sdc
 
 $(BUILD)/7_eco.odb: $(BUILD)/6_final.odb $(ECO_FILES) $(SETUP) $(SDC)

@@ -198,6 +198,8 @@ if {[info exists ::env(ECO_NETS_IN)]} {
 
 global_route -start_incremental
 if {$mode eq "func"} {
+    source flow/eco_offsets.tcl
+    trim_offsets
     repair_design
     repair_timing -setup -setup_margin 0 -repair_tns 100
 }
