@@ -9,10 +9,10 @@
 # or whose flops see more than 70 ps of slew at SS (about 54 ps at TT), takes
 # the drives of its stages that bring it nearest its target within that
 # slew. A chain of port registers keeps its arrival as its target. The
-# macros' clock pins are held to the data slew limit of 160 ps instead.
+# macros' clock pins are held 10 ps inside the data slew limit of 160 ps.
 set trim_tolerance  8.0
 set trim_slew       70.0
-set trim_macro_slew 160.0
+set trim_macro_slew 150.0
 set trim_drives {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
 proc schedule_offsets {} {

@@ -112,6 +112,17 @@ foreach net [$block getNets] {
 }
 
 # ----------------------------------------------------------------------------
+# Offset chains on the extracted wires
+# ----------------------------------------------------------------------------
+
+# Resized after the estimate below, the chains stopped repair_design with
+# EST-0104 (inconsistent parasitics state), so they are trimmed first.
+if {$mode eq "func"} {
+    source flow/eco_offsets.tcl
+    trim_offsets
+}
+
+# ----------------------------------------------------------------------------
 # Legalize new and resized cells only
 # ----------------------------------------------------------------------------
 
@@ -198,8 +209,6 @@ if {[info exists ::env(ECO_NETS_IN)]} {
 
 global_route -start_incremental
 if {$mode eq "func"} {
-    source flow/eco_offsets.tcl
-    trim_offsets
     repair_design
     repair_timing -setup -setup_margin 0 -repair_tns 100
 }
