@@ -375,6 +375,12 @@ proc cluster_place {iterms} {
 # drive trims the arrival by a few picoseconds. The first stage sits at the
 # tree net's driver: placed at the cluster, it drew the tree net out to it,
 # and that wire slowed every flop below the net, by up to 29 ps on a trunk.
+# A tree net whose driver lies further than near_tap from the cluster gets
+# two stages at least, so that the long wire drives only the last stage's
+# input. Driving a macro's 25 fF clock pin at the end of up to 72 um, one
+# stage came up to 30 ps off on the routed tree, and a BUFx2 gave its flops
+# 85 ps of clock slew at TT (first ECO of run candidate-06).
+set near_tap 20
 proc build_chain {name source stages last iterms place} {
     set block [ord::get_db_block]
     lassign $place x y
@@ -439,6 +445,7 @@ proc try_chain {name source stages last iterms place} {
 # taken as 30 ps and then as measured, for at most three tries, after which
 # the last stage's drive is varied. The best try is built for good.
 proc hang_cluster {name iterms candidates target} {
+    global near_tap
     set place [cluster_place $iterms]
     lassign $place px py
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -450,8 +457,10 @@ proc hang_cluster {name iterms candidates target} {
         foreach reach {60 120 240 100000} {
             foreach candidate $candidates {
                 lassign $candidate net net_arrival x y
-                if {abs($x - $px) + abs($y - $py) > $reach * $dbu} continue
-                for {set stages 1} {$stages <= 3} {incr stages} {
+                set distance [expr {abs($x - $px) + abs($y - $py)}]
+                if {$distance > $reach * $dbu} continue
+                set fewest [expr {$distance > $near_tap * $dbu ? 2 : 1}]
+                for {set stages $fewest} {$stages <= 3} {incr stages} {
                     if {[list $net $stages] in $tried} continue
                     set estimate [expr {abs($net_arrival + $stages * $stage_delay - $target)}]
                     if {$choice eq "" || $estimate < [lindex $choice 0]} {
