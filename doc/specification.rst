@@ -665,12 +665,27 @@ tree. The 1,917 hclk port registers lay within 9.8 ps and were left alone.
 
 An offset is a chain of one to three buffers from a tree net to its
 cluster. The chain's first buffer is placed at the tree net's driver and the
-others at the cluster, so that the distance lies on the chain's own net. In
-the first start of run candidate-06 every buffer of a chain stood at the
-cluster and the tree net was drawn out to it. A chain hung on a trunk then
-moved the flops' mean by up to 29 ps, the last settling round hung every
-offset against a mean that the round itself moved, and the macro offsets
-ended up to 32 ps off their targets at the tree stage.
+others at the cluster, so that the distance lies on the chain's own net. A
+tree net whose driver lies more than 20 um from the cluster takes two stages
+at least, so that the long wire drives a buffer input and not the 25 fF
+clock pin of a macro.
+
+Both rules come from run candidate-06. In its first start every buffer of a
+chain stood at the cluster, and the tree net was drawn out to it. A chain
+hung on a trunk then moved the flops' mean by up to 29 ps, the last
+settling round hung every offset against a mean that the round itself
+moved, and the macro offsets ended up to 32 ps off their targets at the tree
+stage. In its second start the first buffer stood at the driver, and
+single-stage chains drove up to 72 um of wire into the macros' clock pins.
+On the routed tree the macro offsets came up to 30.2 ps off, against 10 ps at
+the tree stage, and one BUFx2 gave four flops 85 ps of clock slew at TT.
+
+The ECO rounds then trim the chains on the extracted wires
+(``flow/eco_offsets.tcl``). A chain that lies more than 8 ps off its target
+at SS, or whose flops see more than 70 ps of clock slew at SS (about 54 ps at
+TT), takes the drives of its stages that bring it nearest its target, with
+at most 70 ps at its flops and 150 ps at a macro's clock pin. A chain of port
+registers keeps its arrival as its target.
 
 Every offset is realized in the routed tree within 15 ps at SS, and the hold
 that it costs at FF is repaired within the hold-buffer budget of section 13.
