@@ -121,6 +121,14 @@ proc trim_offsets {} {
                 $inst swapMaster [[ord::get_db] findMaster $drive]
             }
         }
+
+        # The tree stage leaves the chains FIRM, which the legalizer does not
+        # move, so a resized stage is PLACED until the changes are legalized
+        foreach inst $insts original_drive $original {
+            if {[[$inst getMaster] getName] ne $original_drive} {
+                $inst setPlacementStatus PLACED
+            }
+        }
         puts [format "ECO: offset %-26s %s -> %s, %+.1f ps to %+.1f ps off target, flop slew %.1f to %.1f ps" \
             $chain [join $original " "] [join $combo " "] [expr {$reached - $target}] \
             [expr {$arrival - $target}] $slew $load_slew]
