@@ -202,11 +202,17 @@ dwell-check-bad:
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
+# With -o the views count as up to date whatever 7_eco they were written
+# from, and run candidate-06 signed off beside the views of a failed start,
+# so the target stops unless the views' GDS is 7_eco's.
+#
 # The sub-makes take the database as this target has it: without the -o,
 # which make does not pass down, own-checks and own-checks-bad rebuilt
 # 7_eco side by side, and one check read the SPEF during the other's copy
 signoff: $(BUILD)/7_eco.odb views
 	@mkdir -p $(LOGS)
+	@cmp -s $(BUILD)/7_eco.gds $(BUILD)/views/$(DESIGN).gds || \
+	  { echo "signoff: the views are not those of 7_eco; remove $(BUILD)/views and run make views"; exit 1; }
 	status=0; \
 	$(MAKE) -o $(BUILD)/7_eco.odb own-checks > $(LOGS)/own_checks.log 2>&1 & own=$$!; \
 	$(MAKE) -o $(BUILD)/7_eco.odb own-checks-bad > $(LOGS)/own_checks_bad.log 2>&1 & bad=$$!; \

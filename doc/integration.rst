@@ -14,10 +14,11 @@ east, and the companion, the fabric, the clocks and the tester reach it from
 the south.
 
 Each figure below names the run that produced it. The figures of release
-1.2 come from run candidate-05, the full run of release 1.2 (layout of
-commit 58c06e7), which signed off. They were read from its sign-off report,
-its own checks, its scan shift simulation and the views that ``make views``
-wrote in that run.
+1.3 come from run candidate-06, the full run of release 1.3, whose sign-off
+passed. Its synthesis and placement ran at commit c7599f7, its tree stage at
+commit 7f90eab, and its ECO rounds and sign-off at commit a2709ef. The
+figures were read from its sign-off report, its own checks, its scan shift
+simulation and its routed layout.
 
 2 Clocks
 ========
@@ -27,25 +28,25 @@ wrote in that run.
 
 The block takes three clocks and generates none. The mean arrival of each
 clock at the block's registers, measured from the clock pin with extracted
-parasitics, is given below (run candidate-05).
+parasitics, is given below (run candidate-06).
 
 ============  =========  ==================  =========  =========  =========
 Clock         Frequency  Mode                SS         TT         FF
 ============  =========  ==================  =========  =========  =========
-``core_clk``  1.125 GHz  functional          270.3 ps   207.4 ps   173.0 ps
-``hclk``      250 MHz    functional          243.9 ps   187.5 ps   156.2 ps
-``scan_clk``  100 MHz    shift and capture   318.9 ps   240.8 ps   198.2 ps
+``core_clk``  1.125 GHz  functional          263.7 ps   203.4 ps   170.2 ps
+``hclk``      250 MHz    functional          234.7 ps   180.2 ps   149.9 ps
+``scan_clk``  100 MHz    shift and capture   307.4 ps   232.6 ps   191.8 ps
 ============  =========  ==================  =========  =========  =========
 
-The spread of the arrivals at SS is given below (run candidate-05). The macros
+The spread of the arrivals at SS is given below (run candidate-06). The macros
 of the skew schedule take their clock 50 ps early on purpose, so they fall
 outside the spread of the flops.
 
 ============  ==========================  ============  =============
 Clock         Registers                   Earliest      Latest
 ============  ==========================  ============  =============
-``core_clk``  6,640 flops without offset  272.0 ps      341.3 ps
-``hclk``      1,938 flops                 251.6 ps      272.9 ps
+``core_clk``  6,640 flops without offset  268.7 ps      335.2 ps
+``hclk``      1,938 flops                 243.7 ps      262.7 ps
 ============  ==========================  ============  =============
 
 The core_clk insertion delay is at most 350 ps, scheduled offsets included.
@@ -71,9 +72,9 @@ Clock         Registers to balance against the block's mean arrival
 
 A difference between the chip's arrival and the block's mean comes out of
 the budget of the port on one side and adds to it on the other. The block's
-own port registers lie within 20.2 ps of its mean core_clk arrival at SS,
-20.4 ps at TT and 20.7 ps at FF, against 44.4 ps allowed (run
-candidate-05). ``hclk`` and ``scan_clk`` are asynchronous to ``core_clk``,
+own port registers lie within 27.5 ps of its mean core_clk arrival at SS,
+23.7 ps at TT and 23.4 ps at FF, against 44.4 ps allowed (run
+candidate-06). ``hclk`` and ``scan_clk`` are asynchronous to ``core_clk``,
 and the chip needs no phase relation between them.
 
 3 Port budgets
@@ -141,7 +142,8 @@ Each interface sits on the edge that faces its neighbour, with its pins in
 bus order, lowest bit first. The pins are 0.24 x 0.024 um on M4 at the
 west and east edges and 0.024 x 0.24 um on M5 at the north and south edges,
 on the 0.048 um track grid. The 568 signal pins are placed as listed below,
-with coordinates from the die's lower left corner (LEF of run candidate-05).
+with coordinates from the die's lower left corner (layout of run
+candidate-06).
 
 =====  =====  ==============================================  ====  ========================
 Edge   Layer  Interfaces                                      Pins  Span (um)
@@ -190,7 +192,7 @@ M6       horizontal  0.288       5.40 um   straps
 M7       vertical    0.544       10.80 um  straps and supply pins
 =======  ==========  ==========  ========  ====================================
 
-In the LEF of run candidate-05 the supply pins are 16 VDD and 16 VSS straps
+In the layout of run candidate-06 the supply pins are 16 VDD and 16 VSS straps
 on M7, each 0.544 um wide and running from y 2.15 to 129.61 um. A VDD strap
 and its VSS neighbour stand 1.18 um apart, centre to centre, and each pair
 repeats every 10.80 um from x 4.16 um. The chip grid on M8 and M9 must land
@@ -202,18 +204,19 @@ on every one of them.
 The block's share of the static drop is 3% of 0.7 V, 21 mV on each rail,
 measured from its M7 pins. The drop of the chip grid above M7 adds to it and
 is the chip's to budget. The figures below come from the power of the
-workload run on the layout of run candidate-05.
+workload run on the layout of run candidate-06.
 
 ========  ===========  =======
 Rail      Worst drop   Share
 ========  ===========  =======
-VDD       6.32 mV      0.90%
-VSS       5.78 mV      0.83%
+VDD       9.97 mV      1.42%
+VSS       9.18 mV      1.31%
 ========  ===========  =======
 
-The power of run candidate-05 was 81.5 mW, of which the macros drew
-63.9 mW, against 81.5 mW and 63.9 mW in run candidate-02 (release 1.1). These figures rest
-on the macros' typical Liberty, so they and the drop are estimates.
+The power of run candidate-06 was 81.8 mW, of which the macros drew
+63.9 mW, against 81.5 mW and 63.9 mW in run candidate-05 (release 1.2).
+These figures rest on the macros' typical Liberty, so they and the drop are
+estimates.
 
 6 Modes
 =======
@@ -235,18 +238,18 @@ check. In the shift and capture modes one clock drives both trees, so those
 paths are ordinary paths of ``scan_clk`` and are timed for setup and hold.
 The flops take their scan input in shift and their D input in capture.
 
-Run candidate-05 timed the three modes at SS, TT and FF with extracted
+Run candidate-06 timed the three modes at SS, TT and FF with extracted
 parasitics and 5% OCV. The worst slack of each mode is listed below.
 
 =============  ==========  ==========  ==========
 Check          SS          TT          FF
 =============  ==========  ==========  ==========
-func setup     +66.8 ps    +126.2 ps   +162.2 ps
-func hold      +26.1 ps    +14.6 ps    +7.4 ps
-shift setup    +502.5 ps   +601.1 ps   +651.3 ps
-shift hold     +21.2 ps    +14.6 ps    +7.3 ps
-capture setup  +502.5 ps   +601.1 ps   +651.3 ps
-capture hold   +21.2 ps    +14.6 ps    +7.3 ps
+func setup     +68.9 ps    +132.9 ps   +165.5 ps
+func hold      +20.4 ps    +14.4 ps    +6.8 ps
+shift setup    +516.2 ps   +610.5 ps   +660.1 ps
+shift hold     +18.9 ps    +13.9 ps    +6.0 ps
+capture setup  +516.2 ps   +610.5 ps   +660.1 ps
+capture hold   +18.9 ps    +13.9 ps    +6.0 ps
 =============  ==========  ==========  ==========
 
 The worst paths of the shift and capture modes are the same, so their
@@ -259,7 +262,7 @@ The block is full scan with 8,578 scan flops (``SDFHx1``) on eight chains,
 each ordered by clock-gate bank (Dietikon-OHP Specification, section 12).
 Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``, and no chain crosses
 between the two clock domains. The chain lengths are listed below (run
-candidate-05).
+candidate-06).
 
 =========  ============  ======
 Chain      Domain        Flops
@@ -276,7 +279,7 @@ Chain      Domain        Flops
 
 A shift of 1,107 cycles loads every chain. The chain order is that of the
 hand-off netlist. Every chain shifted a pseudo-random pattern without error
-in the scan shift simulation of run candidate-05.
+in the scan shift simulation of run candidate-06.
 
 8 Resets
 ========
@@ -386,7 +389,12 @@ against the clock at the block's pin, the exceptions keep their reasons as
 comments, and the driver and load of section 3.2 are stated. ``make
 signoff`` reads each file back in a plain OpenSTA session with the hand-off
 netlist, SPEF and the kit's Liberty, and compares the worst setup and hold
-of each mode and corner with the sign-off run within 0.01 ps.
+of each mode and corner with the sign-off run within 0.01 ps. In run
+candidate-06 the read-back first failed, since the views beside the
+sign-off came from a failed start of the run and counted the clocks from
+other reference registers. Written again on the signed-off ``7_eco``, all
+nine sessions read back within 0.01 ps of sign-off, with the reference
+registers that sign-off used.
 
 The clock-gate cells (``ICGx*``) of the kit's Liberty carry the condition
 ``when : "(ENA) + (!ENA * SE)"`` on their GCLK arc. With ``scan_en`` held at
@@ -394,7 +402,7 @@ The clock-gate cells (``ICGx*``) of the kit's Liberty carry the condition
 unconditioned arc and passes no rising edge through any clock gate, without
 a warning. With the Liberty as issued, 5,734 of the 8,588 register clock
 pins on ``scan_clk`` are then left untimed in the shift mode (run
-candidate-05). To time the shift mode as sign-off does, read the clock-gate
+candidate-06). To time the shift mode as sign-off does, read the clock-gate
 cells from a copy of the sequential Liberty without that condition on the
 GCLK arc, as the read-back does. The functional and capture modes hold
 ``scan_en`` at 0 and are not affected.
@@ -427,36 +435,37 @@ Summary                the block's sign-off figures
 Manifest               the files of the set with their sizes and SHA-256 digests
 =====================  ============================================================
 
-The set was generated by run candidate-05, which ran every stage from a
-clean checkout (section 1). The manifest (``ohp_manifest.csv``) records
-commit 7462259 with local changes in the work tree. The only one was
-``runs/signoff.csv``, which the sign-off run itself had rewritten before the
-manifest was written, and which commit b34e3fb holds. The manifest lists
-the files below, with the SHA-256 digest of each.
+The set was generated by run candidate-06, the full run of release 1.3,
+which ran every stage from a clean checkout. The views were written again
+on its ``7_eco`` after the sign-off, since those beside it came from a failed
+start of the run (``runs/candidate-06.rst``). The manifest
+(``ohp_manifest.csv``) records commit f9d863b, with no local changes in the
+work tree. The manifest lists the files below, with the SHA-256 digest of
+each.
 
 ===============  ===========================  ==========
 Deliverable      File                              Bytes
 ===============  ===========================  ==========
-GDS              ``ohp.gds``                  70,639,370
-netlist          ``ohp.v``                     5,402,241
+GDS              ``ohp.gds``                  71,152,468
+netlist          ``ohp.v``                     5,441,032
 LEF abstract     ``ohp.lef``                      89,171
-SPEF             ``ohp.spef``                 68,760,571
-Liberty SS       ``ohp_slow.lib``                494,676
-Liberty TT       ``ohp_typical.lib``             493,724
-Liberty FF       ``ohp_fast.lib``                493,120
-SDC capture SS   ``ohp_capture_slow.sdc``          6,040
-SDC capture TT   ``ohp_capture_typical.sdc``       6,032
-SDC capture FF   ``ohp_capture_fast.sdc``          6,043
-SDC func SS      ``ohp_func_slow.sdc``             9,151
-SDC func TT      ``ohp_func_typical.sdc``          9,164
-SDC func FF      ``ohp_func_fast.sdc``             9,130
-SDC shift SS     ``ohp_shift_slow.sdc``            5,900
-SDC shift TT     ``ohp_shift_typical.sdc``         5,892
-SDC shift FF     ``ohp_shift_fast.sdc``            5,903
+SPEF             ``ohp.spef``                 69,687,445
+Liberty SS       ``ohp_slow.lib``                494,712
+Liberty TT       ``ohp_typical.lib``             493,632
+Liberty FF       ``ohp_fast.lib``                493,084
+SDC capture SS   ``ohp_capture_slow.sdc``          6,026
+SDC capture TT   ``ohp_capture_typical.sdc``       6,010
+SDC capture FF   ``ohp_capture_fast.sdc``          6,027
+SDC func SS      ``ohp_func_slow.sdc``             9,163
+SDC func TT      ``ohp_func_typical.sdc``          9,145
+SDC func FF      ``ohp_func_fast.sdc``             9,167
+SDC shift SS     ``ohp_shift_slow.sdc``            5,886
+SDC shift TT     ``ohp_shift_typical.sdc``         5,870
+SDC shift FF     ``ohp_shift_fast.sdc``            5,887
 skew table       ``ohp_skew_realized.csv``         2,430
-clock table      ``ohp_clocks.csv``                1,530
+clock table      ``ohp_clocks.csv``                1,456
 read-back table  ``ohp_readback.csv``              1,440
-summary          ``ohp_summary.rst``              10,928
+summary          ``ohp_summary.rst``              11,005
 ===============  ===========================  ==========
 
 12 Integrator's tasks

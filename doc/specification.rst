@@ -662,6 +662,9 @@ lay 41.5 ps after their mean at the SS estimate, and hung 18 of them in five
 clusters. The worst then lay 24.4 ps before the mean at the estimate, and
 sign-off read 20.2 ps at SS, 20.4 ps at TT and 20.7 ps at FF on the routed
 tree. The 1,917 hclk port registers lay within 9.8 ps and were left alone.
+In run candidate-06 the stage found 469 core_clk port registers, whose
+worst lay 42.3 ps after their mean, and hung 12 of them. Sign-off read
+27.5 ps at SS, 23.7 ps at TT and 23.4 ps at FF.
 
 An offset is a chain of one to three buffers from a tree net to its
 cluster. The chain's first buffer is placed at the tree net's driver and the

@@ -7,12 +7,13 @@ decoder, applies the decoder's corrections in its own row buffer, monitors the
 SM overhead before and after correction, and sends a regenerated frame to the
 RS encoder. It is one flat ASAP7 block, `ohp`, clocked at 1.125 GHz, with ten
 SRAM macros and an AHB-Lite register file on a 250 MHz fabric clock.
-Release 1.2 adds a TIM detection mode (CONTROL[5:4]) and mends four RTL
-defects, and is laid out by a full run of the flow.
+Release 1.2 added a TIM detection mode (CONTROL[5:4]) and mended four RTL
+defects. Release 1.3 mends the frame aligner's hunt after OOF, and is laid
+out by a full run of the flow.
 
 ![Placed layout of ohp, coloured by unit](doc/images/ohp_place.png)
 
-The picture shows the placed database of run candidate-05 (`3_place.odb`,
+The picture shows the placed database of run candidate-06 (`3_place.odb`,
 `make picture`). A register takes its unit from its name, and a logic cell
 takes the unit of most of the registers that its output reaches, or else of
 those that drive it. The eight row-buffer macros stand as four facing pairs
@@ -31,6 +32,7 @@ cells are not drawn.
 | 1.0 | e5e11ec | release-1.0 | `SIGNOFF PASS`, 29 groups; `--release` 30 groups |
 | 1.1 | 92af101 | candidate-02 | `SIGNOFF PASS`, 28 groups; `--release` 30 groups |
 | 1.2 | b34e3fb | candidate-05 | `SIGNOFF PASS`, 29 groups; `--release` 30 groups |
+| 1.3 | f9d863b | candidate-06 | `SIGNOFF PASS`, 29 groups; `--release` 30 groups |
 
 Release 1.0 is rebuilt by checking out its commit in a fresh clone, `git
 checkout e5e11ec`, and running `make signoff` with an empty build folder
@@ -110,46 +112,85 @@ repair (specification, section 7.2). The earlier full run, candidate-04,
 had no such step and missed the core_clk port-register skew at SS by 3.9 ps
 (`runs/candidate-04.rst`). In candidate-05 the skew is 20.2 ps at SS.
 
+### Release 1.3: hunt after OOF
+
+Release 1.3 mends the frame aligner's hunt after OOF (specification,
+section 16). The FAS search runs on a clock that is gated in frame, and its
+hit registers keep the compare of the word after the confirmed FAS word. In
+the first cycle of OOF, before the registered flush cleared them, the state
+machine could take that compare as a hunt hit, so a FAS pattern in that
+payload word delayed the realignment by one frame. Commit c7599f7 masks the
+hunt in that cycle. The `acquire` run slips the frame by 300 and by 613
+words after such an IF and checks each realignment at the word that section
+3.1 gives. On the RTL before the mend both come 1,020 words late (run
+bench-03). The block's other clock gates feed registers that hold state, or
+data behind a valid flag on the free clock, or stay open while any of their
+valid flags is set, so none of them shows a held event when it opens.
+
+Run candidate-06 laid release 1.3 out in a fresh clone with an empty build
+folder (`runs/candidate-06.rst`). Synthesis and placement ran at commit
+c7599f7, the tree stage and routing at commit 7f90eab and `make eco` at
+commit a2709ef. Its first two starts failed in the tree stage's offset
+chains. Commit 7f90eab starts a chain at its tree net's driver, with two
+stages from a far net, and the ECO rounds now trim the chains' drives on the
+extracted wires (specification, section 7.2). `make -o build/ohp/7_eco.odb
+signoff SIGNOFF_ARGS=--record VIEWS_RUN=candidate-06` at commit a2709ef
+ended in
+
+```
+SIGNOFF PASS ohp: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+```
+
+Every own check passed on `7_eco` and failed on its bad input. The views
+read-back failed at first, because `make -o build/ohp/7_eco.odb signoff`
+had taken the views of the run's failed second start as up to date. `make
+views` on the signed-off `7_eco` wrote them again, and the hand-off SDC then
+read back within 0.01 ps of sign-off in all nine sessions. The `signoff`
+target now stops unless the views' GDS is that of `7_eco`. With
+`runs/signoff.csv` committed as the sign-off wrote it, `signoff run
+signoff/ohp.toml --release -j 8` on the same build at commit f9d863b passed
+30 groups, its record group 16 of 16 figures. Release 1.3 is rebuilt in the
+same way from `git checkout f9d863b`.
+
 ![Routed layout, M4 to M7](doc/images/ohp_route.png)
 
-The picture shows M4 to M7 of run candidate-05's GDS (`make picture-route`),
-334.3 mm of wire in all.
+The picture shows M4 to M7 of run candidate-06's GDS (`make picture-route`),
+341.4 mm of wire in all.
 
 ## Targets
 
 The targets of the requirements against what has been measured are listed
-below, for run candidate-05 (release 1.2, layout of commit 58c06e7, signed
-off at commit 7462259) beside run candidate-02 (release 1.1, commit
-92af101).
+below, for run candidate-06 (release 1.3, layout of commits 7f90eab and
+a2709ef, signed off at commit a2709ef) beside run candidate-05 (release 1.2).
 
-| Target | Requirement | candidate-05 | candidate-02 |
+| Target | Requirement | candidate-06 | candidate-05 |
 |---|---|---|---|
-| core_clk setup, extracted, 5% OCV | no negative slack at 888.9 ps | func +66.8 ps SS, +126.2 TT, +162.2 FF; TNS 0 | +60.1, +123.7, +157.8 |
-| Hold, every mode | no negative slack | func +26.1 ps SS, +14.6 TT, +7.4 FF; shift and capture +21.2 SS, +14.6 TT, +7.3 FF | +27.7, +14.4, +6.9; +24.5, +14.4, +6.9 |
-| Shift and capture modes (scan_clk) | no negative slack | setup +502.5 ps SS, +601.1 TT, +651.3 FF in both | +506.9, +604.6, +656.4 |
-| Port-register skew, core_clk | 44.4 ps (5% of the period) | 20.2 ps at SS, 20.4 TT, 20.7 FF (468 registers) | 24.0 at SS |
+| core_clk setup, extracted, 5% OCV | no negative slack at 888.9 ps | func +68.9 ps SS, +132.9 TT, +165.5 FF; TNS 0 | +66.8, +126.2, +162.2 |
+| Hold, every mode | no negative slack | func +20.4 ps SS, +14.4 TT, +6.8 FF; shift and capture +18.9 SS, +13.9 TT, +6.0 FF | +26.1, +14.6, +7.4; +21.2, +14.6, +7.3 |
+| Shift and capture modes (scan_clk) | no negative slack | setup +516.2 ps SS, +610.5 TT, +660.1 FF in both | +502.5, +601.1, +651.3 |
+| Port-register skew, core_clk | 44.4 ps (5% of the period) | 27.5 ps at SS, 23.7 TT, 23.4 FF (468 registers) | 20.2, 20.4, 20.7 |
 | Throughput | one word a cycle | 1000 words per 1000 cycles | the same |
 | Acquisition | ceil(128/POSITIONS) + 2 = 3 frames | within 3 frames at every tested offset (bench acquire) | the same |
-| Size | about 49,000 cells (plan) | 35,758 synthesised, 41,839 placed with buffers and ties; POSITIONS = 128 | 35,614, 42,379 |
+| Size | about 49,000 cells (plan) | 35,789 synthesised, 42,304 placed with buffers and ties; POSITIONS = 128 | 35,758, 41,839 |
 | SRAM macros | ten | eight 256x64 and two 256x32 | the same |
-| Outline | 22,400 um2 at most (locked), near 1.3:1 at 54% | 169.83 x 131.76 um die (22,377 um2), 1.289:1; 54.1% at floorplan, 61.2% routed | the same, 54.0% and 61.3% |
+| Outline | 22,400 um2 at most (locked), near 1.3:1 at 54% | 169.83 x 131.76 um die (22,377 um2), 1.289:1; 54.1% at floorplan, 61.4% routed | the same, 54.1% and 61.2% |
 | Signal layers | M1 to M7 | M2 to M7 routed | the same |
-| SLVT share | at most 35% of cells | 3.3% (1,390 of 41,813) | 3.4% |
-| Insertion delay, skew | 350 ps, 80 ps | core_clk 341.3 ps with offsets, skew 69.3 ps; hclk skew 21.2 ps (SS, extracted) | 315.9, 61.5, 24.2 |
-| Skew schedule realization | within 15 ps at SS | rowbuf_read within 9.0 ps, queue_read within 8.7 ps | 9.1, 4.7 |
-| Hold buffers | under 8% of cell area (3.0% targeted) | 2.73% (2,426 buffers, 176.9 um2) | 3.40% (3,027) |
-| Data slew, fanout | 160 ps, 32 (specification, section 10.5) | 158.4 ps SS, 128.7 TT, 125.5 FF; fanout 32 | 159.5, 130.5, 123.4; 32 |
-| Clock slew | 60 ps | 39.4 ps at TT | 48.3 |
-| Static IR drop | 3% a rail, with 3.5 mW a 256x64 and 2 mW a 256x32 macro assumed | 0.90% VDD (6.3 mV), 0.83% VSS | 1.55%, 1.30% |
-| Power at TT on the workload | reported | 81.46 mW, 63.9 mW of it macro power (estimate) | 81.55 mW |
+| SLVT share | at most 35% of cells | 3.3% (1,414 of 42,278) | 3.3% |
+| Insertion delay, skew | 350 ps, 80 ps | core_clk 335.2 ps with offsets, skew 66.5 ps; hclk skew 19.0 ps (SS, extracted) | 341.3, 69.3, 21.2 |
+| Skew schedule realization | within 15 ps at SS | rowbuf_read within 8.6 ps, queue_read within 7.2 ps | 9.0, 8.7 |
+| Hold buffers | under 8% of cell area (3.0% aimed at) | 3.10% (2,762 buffers, 201.3 um2) | 2.73% (2,426) |
+| Data slew, fanout | 160 ps, 32 (specification, section 10.5) | 158.3 ps SS, 134.7 TT, 135.3 FF; fanout 32 | 158.4, 128.7, 125.5; 32 |
+| Clock slew | 60 ps | 39.6 ps at TT | 39.4 |
+| Static IR drop | 3% a rail, with 3.5 mW a 256x64 and 2 mW a 256x32 macro assumed | 1.42% VDD (10.0 mV), 1.31% VSS | 0.90%, 0.83% |
+| Power at TT on the workload | reported | 81.78 mW, 63.9 mW of it macro power (estimate) | 81.46 mW |
 | Router DRC, antennas, opens | none | 0, 0, 0 | the same |
-| DRC, LVS of the GDS | clean | DRC 0 (258 rules on 48 of 238 windows); LVS 0 opens of 41,990 nets, 0 shorts | the same on 42,515 nets |
+| DRC, LVS of the GDS | clean | DRC 0 (258 rules on 48 of 238 windows); LVS 0 opens of 42,455 nets, 0 shorts | the same on 41,990 nets |
 | Equivalence, RTL comparison | proved | equiv 6 of 6, rtl 6 of 6 | the same |
-| Scan shift simulation | every chain | 8 chains of 969 to 1,107 flops, no error | 968 to 1,106 |
+| Scan shift simulation | every chain | 8 chains of 969 to 1,107 flops, no error | the same |
 | Four-state reset simulation | no unknown control output | none in 400 cycles | the same |
-| RTL coverage | 90% lines and branches | 99.4% lines, 98.3% branches | 99.5%, 98.5% |
+| RTL coverage | 90% lines and branches | 99.4% lines, 98.3% branches | the same |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; two survivors (runs/bench-01.rst) | the same |
-| Hand-off constraints | readable without the sign-off command | read back within 0.01 ps of sign-off in 9 sessions | the same |
+| Hand-off constraints | readable without the sign-off command | read back within 0.01 ps of sign-off in 9 sessions, views written again on the signed-off `7_eco` | the same |
 
 Closed by the work of release 1.1 (run candidate-02 unless named):
 
@@ -185,15 +226,35 @@ Closed by the work of release 1.2 (run candidate-05 unless named):
   power-grid and placed databases have the same bytes as candidate-04's,
   and its LEF the same text.
 
+Closed by the work of release 1.3 (run candidate-06 unless named):
+
+* No hunt hit is taken in the first cycle of OOF, so a compare that the
+  gated search held in frame can no longer start a presync. The case that
+  showed it fails on the RTL before the mend and passes after (run
+  bench-03).
+* Release 1.3 signs off from one clean run, with `--release`.
+* The offset chains hold the flops' mean through the tree stage's settling
+  rounds, and the ECO rounds trim them on the extracted wires: the macro
+  offsets lie within 8.6 ps at SS.
+* The LEF has the same text as candidate-05's, so pins, macros and supply
+  straps are release 1.1's.
+
 Open:
 
+* Hold buffers are 3.10% of the cell area, over the 3.0% aimed at, though
+  far under the 8% required. Of the 336 more than in candidate-05, most are
+  functional core_clk paths (419 against 234) and D pins on `scan_clk`
+  (1,059 against 976), by the classes of `scripts/hold_classes.tcl`. Their
+  cause is not traced.
+* The ECO of run candidate-06 stopped after three routed rounds with a
+  fourth that would still add two hold buffers in the capture mode, so
+  capture hold at FF stands at +6.0 ps, under the ECO's 6 ps margin.
 * The TIM_MODE ECO at commit 23c8f74 was never signed off after its repair
   rounds, and its three items stay in `signoff/pending`.
-* The search's hit outputs hold their last value while its clock is gated,
-  and in the first cycle after OOF is declared, before the flush takes
-  effect, the state machine can read them. This was seen only with a
-  scratch stimulus that put a second FAS in the word after the confirmed
-  one, and is not analysed further.
+* The held-hit case of the `acquire` run has one offset group only
+  (`POSITIONS` = 128), a valid word in every cycle, and keeps 16 words
+  clear of the 7-cycle boundary, so the boundary itself is not tested
+  (runs/bench-03.rst).
 * The dwell bench runs at full rate and `POSITIONS` = 32 only. The cut-frame
   cases of dLOF and dLOM accept both outcomes that the specification
   allows, and only the one where the cut frame counts has been seen.
