@@ -292,7 +292,7 @@ the floorplan and scan check (`scripts/check_floorplan.py`), the same check
 on a copy with two banks re-entered in chain 0
 (`tests/cases/damage_bank.tcl`), which must fail, and the document check,
 and prints a closing line with the counts passed and failed. On a clean
-clone of commit 67b5853 with an empty HOME it took 10 minutes, all nine
+clone of commit 4002c76 with an empty HOME it took 9 minutes, all nine
 passing.
 
 ## Building
