@@ -49,7 +49,8 @@ sign-off. `signoff run signoff/ohp.toml --release -j 8` on that build passed
 from `git checkout 92af101`. The first candidate, candidate-01 at 202d516,
 failed `grid` and `ir` on the `scan_clk` delay buffer's supply pins
 (`runs/candidate-01.rst`), which commit 7ee766a fixes. `runs/signoff.csv`
-held candidate-02's figures until run candidate-05 renewed it. The RTL
+held candidate-02's figures until run candidate-05 renewed it, and holds
+run candidate-06's since commit f9d863b. The RTL
 changes since the freeze at commit 888b17f are listed in the specification,
 section 16.
 
