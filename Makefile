@@ -197,6 +197,20 @@ dwell-check-bad:
 	  bash scripts/dwell_check.sh > $(BAD)/dwell_check.log 2>&1
 	grep '^DWELL FAIL real FAS at q + 2041,' $(BAD)/dwell_check.log
 
+# Faults in rtl/ that the bench must show, each a patch in tests/cases
+# applied to a copy (tests/cases/bench_faults.txt). A patch that changes
+# only a comment must fail the check.
+.PHONY: bench-faults bench-faults-bad
+
+bench-faults:
+	bash scripts/bench_faults.sh
+
+bench-faults-bad:
+	@mkdir -p $(BAD)
+	! FAULTS_TABLE=tests/cases/bench_faults_bad.txt FAULTS_WORK=$(BAD)/bench_faults \
+	  bash scripts/bench_faults.sh > $(BAD)/bench_faults.log 2>&1
+	grep '^FAIL  comment_only: run defects does not fail' $(BAD)/bench_faults.log
+
 # The own checks run beside the signoff command, into their own logs. All
 # run to the end, and any one failing fails the target.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.

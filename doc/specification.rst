@@ -1243,13 +1243,16 @@ Run                  Covers
                      for byte with the sent frame. Every run first checks the model's keystream
                      against the first 20 bytes that ITU-T G.709 gives
 ``acquire``          acquisition at each of the 128 offsets within the bound of section 3.1, OOF,
-                     LOF, MFAS errors and LOM, realignment with corrections in flight, loss of
+                     LOF, MFAS errors and LOM, an MFAS jump in frame after which IM returns at the
+                     second matching frame, with exactly eight egress rows of AIS for dLOM set
+                     and cleared after one frame, realignment with corrections in flight, loss of
                      signal, one-word slips whose realignment follows the third frame start in
                      OOF, across which dLOF and dLOM hold their persistence, and two slips of
                      hundreds of words after an IF whose FAS had a copy at a higher offset in the
                      next word, each realigned at exactly the word that section 3.1 gives
 ``defects``          BDI, IAE, BIAE and AIS set and cleared at several persistence settings, STATUS
-                     and IRQ_STATUS
+                     and IRQ_STATUS, and PN-11 whose check has 255 ones in every 64 words, which
+                     is AIS, and 256, which is not, with the ones on every check bit of the word
 ``tti``              TTI acceptance for match counts 0 and 3, and dTIM with and without
                      TIM_ENABLE, match count 1, each TIM_MODE with a SAPI, a DAPI and a two-sided
                      mismatch and a match, mode commits between acceptances
@@ -1300,6 +1303,13 @@ Three more simulations cover reset, scan and the aligner's dwell:
   sign-off bench runs the block as built, with one offset group, where the
   dwell never moves the search. With the dwell held during presync
   (``tests/cases/fas_search_held_dwell.patch``) it must fail.
+
+The bench is also built on copies of the RTL with known faults, each a
+patch in ``tests/cases`` listed in ``tests/cases/bench_faults.txt`` with
+the run that shows it and the text of that run's first mismatch
+(``scripts/bench_faults.sh``). The run must pass on the RTL and fail on
+the copy. With a patch that changes only a comment
+(``tests/cases/bench_faults_bad.txt``) the check must fail.
 
 Sign-off runs the testbench on the RTL and the netlists with coverage and
 mutants, and checks equivalence, clock-domain crossings, timing, the

@@ -32,6 +32,8 @@ step function signoff run signoff/ohp.toml --only lock,design,bench,mutants,cove
 step xcheck bash scripts/xcheck_reset.sh
 step dwell make dwell-check
 step dwell-bad make dwell-check-bad
+step faults make bench-faults
+step faults-bad make bench-faults-bad
 
 # ----------------------------------------------------------------------------
 # Flow through placement, early sign-off, floorplan targets
