@@ -158,6 +158,25 @@ same way from `git checkout f9d863b`.
 The picture shows M4 to M7 of run candidate-06's GDS (`make picture-route`),
 341.4 mm of wire in all.
 
+### Bench after release 1.3
+
+Two one-line faults passed every run of the bench of release 1.3, and
+commit 13f2049 adds the case that shows each at the ports (run bench-04).
+The RTL is unchanged.
+
+* A match count left at 3 when OOM ends makes the next OOM that five
+  mismatches declare end one frame late. The `acquire` run now jumps the
+  MFAS by 64 in frame and counts exactly eight egress rows of AIS for dLOM
+  set and cleared after one frame; the fault gives twelve.
+* A PN-11 check that adds the wrong bits in its second adder stage. The
+  `defects` run now sends PN-11 whose check has 255 ones in every 64 words,
+  which must be AIS, and 256, which must not, with the ones on every check
+  bit of the word. The fault fails the 255 case, and with its selection
+  beyond the vector read as zero, the 256 case.
+
+`make bench-faults` keeps both faults in CI as patches in `tests/cases`,
+and fails if the bench stops catching either.
+
 ## Targets
 
 The targets of the requirements against what has been measured are listed
@@ -287,7 +306,9 @@ make ci
 This is what `.ci/run` calls on every landing. It runs `signoff run
 signoff/ohp.toml --only lock,design,bench,mutants,coverage`, the four-state
 reset simulation (`scripts/xcheck_reset.sh`), the resumed-dwell bench and
-its bad input (`make dwell-check`, `make dwell-check-bad`), the flow through
+its bad input (`make dwell-check`, `make dwell-check-bad`), the bench on
+copies of the RTL with known faults and its bad input (`make bench-faults`,
+`make bench-faults-bad`), the flow through
 placement (`make ci-place`), `signoff run --early` on the placed database,
 the floorplan and scan check (`scripts/check_floorplan.py`), the same check
 on a copy with two banks re-entered in chain 0
@@ -312,6 +333,7 @@ passing.
 | `make own-checks` | clock tree, cells, scan shift and four-state reset checks on `7_eco` |
 | `make own-checks-bad` | the same checks on their bad inputs, each of which must fail |
 | `make dwell-check`, `make dwell-check-bad` | the resumed-dwell bench at `POSITIONS` = 32 on `rtl/`, and on a copy with the dwell held during presync, which must fail |
+| `make bench-faults`, `make bench-faults-bad` | the bench built on `rtl/` and on a patched copy for each fault in `tests/cases/bench_faults.txt`, whose named run must pass on `rtl/` and fail on the copy; the same with a comment-only patch, which must fail the check |
 | `make picture`, `make picture-route` | placement coloured by unit (`PICTURE_DB`, `3_place.odb` unless set), and M4 to M7 of the hand-off GDS |
 | `make ci` | the landing checks |
 
@@ -332,4 +354,4 @@ is never committed. Every result can be rebuilt from the committed files.
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run tables and run records |
-| `tests/cases/` | bad inputs for the own checks |
+| `tests/cases/` | bad inputs for the own checks, and the RTL faults that the bench must show |
