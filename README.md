@@ -160,22 +160,21 @@ The picture shows M4 to M7 of run candidate-06's GDS (`make picture-route`),
 
 ### Bench after release 1.3
 
-Two one-line faults passed every run of the bench of release 1.3, and
-commit 13f2049 adds the case that shows each at the ports (run bench-04).
-The RTL is unchanged.
+Commit 13f2049 adds two cases to the bench, and the RTL is unchanged (run
+bench-04).
 
-* A match count left at 3 when OOM ends makes the next OOM that five
-  mismatches declare end one frame late. The `acquire` run now jumps the
-  MFAS by 64 in frame and counts exactly eight egress rows of AIS for dLOM
-  set and cleared after one frame; the fault gives twelve.
-* A PN-11 check that adds the wrong bits in its second adder stage. The
-  `defects` run now sends PN-11 whose check has 255 ones in every 64 words,
+* The `acquire` run jumps the MFAS by 64 in frame, and with dLOM set and
+  cleared after one frame it expects exactly eight egress rows of AIS. A
+  match count left at 3 when OOM ends gives twelve.
+* The `defects` run sends PN-11 whose check has 255 ones in every 64 words,
   which must be AIS, and 256, which must not, with the ones on every check
-  bit of the word. The fault fails the 255 case, and with its selection
-  beyond the vector read as zero, the 256 case.
+  bit of the word. A second adder stage of the PN-11 check that takes
+  wrong bits fails the 255 case as Verilator reads its selection beyond
+  the vector, and the 256 case with that selection read as zero.
 
-`make bench-faults` keeps both faults in CI as patches in `tests/cases`,
-and fails if the bench stops catching either.
+`make bench-faults` builds the bench on a patched copy of the RTL for each
+of these faults and fails unless the named run fails on the copy and
+passes on `rtl/`. The bench of release 1.3 passes on all three patches.
 
 ## Targets
 
