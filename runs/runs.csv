@@ -43,3 +43,4 @@ candidate-05,58c06e7 (placement at 5223903; sign-off at 7462259),release 1.2 ful
 bench-03,e0aeb0e,bench on the RTL before and after the hunt mask,,,,,,,,,,9b5e20c fails acquire with 2 mismatches one frame late; c7599f7 passes 17 of 17; mutants 29/30 and 19/20; coverage 99.4% lines 98.3% branches
 candidate-06,7f90eab and a2709ef (placement at c7599f7; sign-off at a2709ef),release 1.3 full run with the hunt mask: offset chains from the tree net driver and trimmed in the ECO rounds,68.9,0,+6.0 FF shift/capture,0,0,42304,,6505.7,61.4,SIGNOFF PASS 29 groups; --release 30 at f9d863b; offsets within 8.6 ps; port-register skew 27.5/23.7/23.4 ps; hold buffers 2762 (3.10%); first two starts failed in the offset chains
 bench-04,13f2049,bench on faults of the MFAS match count and the PN-11 adder,,,,,,,,,,72065b0 passes all three patches; 13f2049 fails acquire (3060 AIS words for 2040) and defects (255 case; 256 case with the out-of-range part as zero); mutants 29/30 and 19/20; coverage 99.4% lines 98.3% branches; twelve runs in 20.2 s
+candidate-07,72065b0 (layout) and 39c2de6 (sign-off),release 1.3 layout laid again for the bench of 13f2049,68.9,0,+6.0 FF shift/capture,0,0,42304,,6505.7,61.4,SIGNOFF PASS 28 groups (lock N/A in the clone); --release 30 at 39c2de6; every figure equal to candidate-06; runs/signoff.csv unchanged; gatesim 24/24 with the new cases

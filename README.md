@@ -176,10 +176,19 @@ bench-04).
 of these faults and fails unless the named run fails on the copy and
 passes on `rtl/`. The bench of release 1.3 passes on all three patches.
 
+Since the sign-off also runs the bench on the netlists, run candidate-07
+laid the design out again in a fresh clone with an empty build folder,
+from commit 72065b0, and signed it off at commit 39c2de6 with the new bench
+(`runs/candidate-07.rst`): `SIGNOFF PASS`, 28 groups, with `lock` not
+applicable in the clone and passing in the checkout, and `signoff run
+signoff/ohp.toml --release -j 8` passed 30 groups, its record 16 of 16.
+`gatesim` passed the new cases on both netlists. Every figure equals
+candidate-06's, and `runs/signoff.csv` came out with the same bytes.
+
 ## Targets
 
 The targets of the requirements against what has been measured are listed
-below, for run candidate-06 (release 1.3, layout of commits 7f90eab and
+below (run candidate-07 at commit 39c2de6 gave the same figures), for run candidate-06 (release 1.3, layout of commits 7f90eab and
 a2709ef, signed off at commit a2709ef) beside run candidate-05 (release 1.2).
 
 | Target | Requirement | candidate-06 | candidate-05 |
@@ -313,8 +322,9 @@ the floorplan and scan check (`scripts/check_floorplan.py`), the same check
 on a copy with two banks re-entered in chain 0
 (`tests/cases/damage_bank.tcl`), which must fail, and the document check,
 and prints a closing line with the counts passed and failed. On a clean
-clone of commit 4002c76 with an empty HOME it took 9 minutes, all nine
-passing.
+clone of commit b5f9ddf with an empty HOME it took 15 minutes, all eleven
+passing, with a layout run sharing the machine; on commit 4002c76, with
+nine steps and the machine to itself, it took 9 minutes.
 
 ## Building
 
