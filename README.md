@@ -322,9 +322,8 @@ the floorplan and scan check (`scripts/check_floorplan.py`), the same check
 on a copy with two banks re-entered in chain 0
 (`tests/cases/damage_bank.tcl`), which must fail, and the document check,
 and prints a closing line with the counts passed and failed. On a clean
-clone of commit b5f9ddf with an empty HOME it took 15 minutes, all eleven
-passing, with a layout run sharing the machine; on commit 4002c76, with
-nine steps and the machine to itself, it took 9 minutes.
+clone of commit d2ec213 with an empty HOME it took 15 minutes, all eleven
+passing, 10 of them in the flow through placement.
 
 ## Building
 
